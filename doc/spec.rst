@@ -1,0 +1,707 @@
+=========================
+Ventoux-SGW specification
+=========================
+
+Ventoux-SGW serves 7-point stencil neighborhoods from a sparse voxel grid. The grid is held as
+active blocks of 8x8x8 voxels of 16 bits, and every block carries a 512-bit occupancy bitmap of
+its active voxels. A hash of the block coordinate spreads the blocks over eight slices. A target
+block enters on the target stream and goes to the slice that owns it, and that slice emits the
+neighborhoods of the block's 512 voxels, four voxels per cycle, in 128 beats. The six faces that
+border the target are fetched from the slices that own the neighbor blocks, over two crossbars in
+the spine.
+
+The accelerator carries sixteen of these windows, one per stencil cluster, and the clusters are
+abutted on the long edges of the block. We close it for the long-life grade on ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C). There are two levels. ``sgw_slice`` is one hardened partition placed eight
+times, and ``sgw_top`` holds the eight slices and the spine logic.
+
+Data organization
+=================
+
+Coordinates and owners
+----------------------
+
+- A block coordinate is 24 bits, ``{bz[7:0], by[7:0], bx[7:0]}``. Neighbor coordinates wrap
+  modulo 256 in each axis.
+- The owner slice is ``(bx + 2*by + 3*bz) mod 8``. A target and its six neighbors differ by the
+  offsets 0, ±1, ±2 and ±3, which are distinct modulo 8. They therefore lie in seven different
+  slices, and every target takes exactly one face from each of six other slices.
+- ``sgw_owner``, ``sgw_bucket`` and ``sgw_neighbor`` in ``sgw_pkg`` implement these rules for
+  the RTL. The reference model and the host use the same definitions.
+
+Table bucket
+------------
+
+The table has 256 buckets. The low coordinate bits index the bucket directly, and a fold of the
+upper bits spreads aligned regions over the table::
+
+    u      = {bz[7:3], by[7:3], bx[7:3]}            15 bits
+    fold   = u[7:0] ^ {1'b0, u[14:8]}
+    bucket = {2'b00, bx[2:0], by[2:0]} ^ fold
+
+Within an aligned region of 8x8x8 blocks the fold is constant. Because 3 is odd, the owner together
+with ``bx[2:0]`` and ``by[2:0]`` fixes ``bz[2:0]``, so the 64 blocks of a region that one slice
+owns fall into 64 different buckets.
+
+As an example, coordinate 0x0A1325 (bx 0x25, by 0x13, bz 0x0A) gives u = 0x444, fold = 0x40 and
+bucket 0x6B, and its owner is (37 + 38 + 30) mod 8 = 1.
+
+Slots, rows and banks
+---------------------
+
+A slice holds twelve blocks in slots 0 to 11. The host chooses the slot in the fill header. A row
+is eight voxels along x at one (y, z), 128 bits, with voxel x in bits ``[16x+15:16x]``. Plane z
+is stored in bank ``z mod 4``, so each of the four banks holds planes b and b+4 of every slot.
+
+.. list-table:: Bank row map, the same in each of the four 256-row banks
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Rows
+     - Contents
+     - Address
+   * - 0-191
+     - Voxel rows, 2 planes x 8 rows x 12 slots
+     - ``{slot[3:0], z[2], y[2:0]}``
+   * - 192-203
+     - Occupancy bitmap, plane b in bits [63:0] and plane b+4 in bits [127:64]
+     - ``192 + slot``
+   * - 204-207
+     - Unused
+     -
+   * - 208-255
+     - X-edge columns (x=0 and x=7 of each plane, voxel y in bits ``[16y+15:16y]``)
+     - ``208 + 4*slot + 2*z[2] + side``, side 0 for x=0 and 1 for x=7
+
+The occupancy bit of voxel (x, y, z) is bit ``64*z + 8*y + x`` of the block's bitmap. The fill
+path writes the two x-edge columns of each plane as extra rows, so an x face is read as eight rows
+like any other face.
+
+Table entry
+-----------
+
+A bucket is one 64-bit word of the table and holds two 32-bit ways. Each way is
+``{valid, coordinate[23:0], slot[3:0], 3 spare bits}``. A coordinate is held in at most one way of
+its bucket, because a write of a coordinate that is already present replaces that way.
+
+Faces
+-----
+
+Face codes name the faces of the target. The owner of the neighbor block reads the neighbor's
+adjacent face, and each face has eight face rows r of eight voxels i. The activity word of a face
+is 64 bits, with the bit of voxel i of row r at ``8*r + i``.
+
+.. list-table:: Face codes
+   :header-rows: 1
+   :widths: 8 10 26 14 12 30
+
+   * - Code
+     - Neighbor
+     - Face read from the neighbor
+     - Face row r
+     - Voxel i
+     - Window voxels it supplies
+   * - 0
+     - -x
+     - column x=7
+     - plane z=r
+     - along y
+     - x = -1
+   * - 1
+     - +x
+     - column x=0
+     - plane z=r
+     - along y
+     - x = 8
+   * - 2
+     - -y
+     - row y=7 of each plane
+     - plane z=r
+     - along x
+     - y = -1
+   * - 3
+     - +y
+     - row y=0 of each plane
+     - plane z=r
+     - along x
+     - y = 8
+   * - 4
+     - -z
+     - plane z=7
+     - row y=r
+     - along x
+     - z = -1
+   * - 5
+     - +z
+     - plane z=0
+     - row y=r
+     - along x
+     - z = 8
+
+Fill packet
+===========
+
+The fill stream carries packets of 256-bit beats. The top routes each packet to the owner of the
+coordinate in its header. A write carries one block into one slot and a remove takes a block out of
+its table.
+
+.. list-table:: Header, beat 0
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Values
+   * - [23:0]
+     - coordinate
+     - block coordinate
+   * - [27:24]
+     - slot
+     - 0 to 11
+   * - [29:28]
+     - op
+     - 01 write, 10 remove
+   * - [255:30]
+     - reserved
+     - zero
+
+.. list-table:: Write packet, 35 beats
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Beat
+     - Contents
+   * - 0
+     - header
+   * - 1
+     - bitmap bits [255:0] (planes 0 to 3)
+   * - 2
+     - bitmap bits [511:256] (planes 4 to 7)
+   * - 3+k, k = 0 to 31
+     - row 2k in bits [127:0] and row 2k+1 in bits [255:128], where row n holds (y, z) with
+       n = 8*z + y
+   * - 34
+     - last voxel beat, with ``fill_tlast``
+
+A remove is the header alone, with ``fill_tlast`` on beat 0.
+
+Write and remove
+----------------
+
+- A write first removes the table entry that maps its slot, which the 12-entry slot-to-bucket
+  register finds. The slot is then unmapped, and the row writes wait until no target or face read
+  of that slot is in flight.
+- The fill path writes the voxel rows, the bitmap rows and the x-edge rows. The table entry is
+  committed only after the last row is written, so no read ever sees a half-written block.
+- At commit, a way that already holds the same coordinate is replaced, and the slot it named is
+  unmapped. Otherwise an empty way is used. If the bucket has neither, the write overflows, nothing
+  is mapped and an overflow is counted.
+- A remove deletes the entry of its coordinate if there is one and unmaps that slot. It completes
+  whether or not the entry was present.
+
+Bad packets
+-----------
+
+- A header with another op, a slot of 12 or more, or a nonzero reserved bit is dropped together
+  with the rest of its packet, up to and including the beat with ``fill_tlast``.
+- A write that ends before beat 34 (short) or has no ``fill_tlast`` on beat 34 (long) leaves its
+  slot unmapped. A long packet is dropped up to its ``fill_tlast``.
+- A remove without ``fill_tlast`` on beat 0 is dropped up to its ``fill_tlast`` and removes
+  nothing.
+- Each of these counts one dropped packet. After a drop the next beat is parsed as a header.
+
+Window beat format
+==================
+
+A target produces 128 window beats. Beat n covers plane ``z = n[6:4]``, row ``y = n[3:1]`` and the
+four voxels from ``x0 = 4*n[0]``. The beat carries 22 voxels of 16 bits, voxel j in bits
+``[16j+15:16j]``, for 352 bits in all.
+
+.. list-table:: Voxels of one window beat
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Voxels
+     - Bits
+     - Position
+   * - 0-5
+     - [95:0]
+     - center row at (y, z), x = x0-1 to x0+4
+   * - 6-9
+     - [159:96]
+     - (y-1, z), x = x0 to x0+3
+   * - 10-13
+     - [223:160]
+     - (y+1, z), x = x0 to x0+3
+   * - 14-17
+     - [287:224]
+     - (y, z-1), x = x0 to x0+3
+   * - 18-21
+     - [351:288]
+     - (y, z+1), x = x0 to x0+3
+
+- A voxel inside the block carries its stored value when its bitmap bit is set.
+- A voxel outside the block comes from the face that the face code table lists for its position,
+  and carries the stored value when its activity bit is set.
+- Every other voxel carries the target's background. This covers inactive voxels, every voxel of a
+  face whose block missed in its owner's table, and every in-block voxel of a target that missed in
+  its own table. A missing target is treated as a block with no active voxel, and its six faces are
+  fetched as for any other target.
+- The background is the value of the BACKGROUND register when the target was accepted, and it
+  stays with the target to its last beat.
+- ``win_tag`` is the target's tag on every beat, and ``win_last`` marks beat 127.
+
+Units and pipeline
+==================
+
+Slice
+-----
+
+- ``sgw_window`` is the sliding window. It keeps rows y-1, y and y+1 of plane z, row y of planes
+  z-1 and z+1, and one more row register that holds row 0 of plane z+1 (and of the next target
+  during plane 7). With it the plane step needs no back-to-back read of one bank. In each two-cycle
+  row time it reads three rows from three different banks one row time ahead of use, so a read
+  displaced by the face server costs no beat. Halo rows are prefetched into registers once per
+  plane. The window applies the bitmap and the activity bits and ends in a skid buffer on
+  ``win_*``. It can take the next target during plane 7 of the current one, which keeps the rate at
+  128 cycles per target.
+- ``sgw_face_server`` looks the requested block up in the table. It reads the face's eight rows and
+  the one to four bitmap rows that give its activity word, and returns the face or a miss.
+- ``sgw_requester`` takes targets, looks each up in the table and sends its six face requests for
+  the free half of the halo buffers while the current target runs. It hands the target to the
+  window when all six faces have ended.
+- ``sgw_halo`` registers the incoming responses and writes them into the two halo buffers at
+  address ``{half, face[2:0], row[2:0]}``. Buffer 0 holds voxels 0-3 of each face row and buffer 1
+  voxels 4-7. The activity word of face f is kept in both buffers at ``{half, 3'd6, f[2:0]}``.
+- ``sgw_table`` owns the single-port table. Incoming face requests come first, then the slice's own
+  target lookups, then the fill path's read-modify-write. The two-way tag compare finishes in the
+  table's read cycle. After every core reset the table writes all 256 buckets empty, and during
+  these 256 cycles the slice takes no target or fill and answers face requests with a miss.
+- ``sgw_fill`` parses packets, writes the rows, gathers the two x-edge columns of each plane and
+  commits the table entry after the last row.
+- ``sgw_bank_arb``, one per bank, grants the first row read of each face first, then the window,
+  then the rest of the face, then the fill path. The read data arrives the cycle after the grant.
+- Event pulses (``stat_*``) are counted by the top in the core clock domain, so no one-cycle event
+  is lost.
+
+Top
+---
+
+- ``sgw_dispatch`` routes each target to its owner slice and captures the background with it at
+  acceptance.
+- ``sgw_fill_dist`` routes fill packets by the owner of the header's coordinate over a pipelined
+  256-bit bus along the spine.
+- ``sgw_req_xbar`` and ``sgw_rsp_xbar`` switch requests and responses between the slices. Each
+  arbitrates round-robin per destination and has one register stage at the center of the spine.
+  A response keeps its destination for its whole face.
+- ``sgw_axil`` and ``sgw_regs`` hold the control and status registers in the control domain.
+- SRAMs, clock gates, synchronizers and the divider sit behind the wrappers ``sgw_bank_ram``,
+  ``sgw_table_ram``, ``sgw_halo_ram``, ``sgw_clock_gate``, ``sgw_reset_sync`` and ``sgw_clk_div``.
+
+Face transfer
+-------------
+
+The face path width is ``FACE_WIDTH`` in ``sgw_pkg``, planned at 128 and allowed to be 64. It is a
+package parameter because a hardened block is instantiated without parameter overrides. A face is
+``FACE_BEATS = 1024 / FACE_WIDTH`` data beats followed by one activity beat.
+
+- A request is ``{src[2:0], half, face[2:0], bucket[7:0], coord[23:0]}``, 39 bits. The coordinate
+  and bucket are those of the neighbor block, the face code is that of the target, and src and half
+  tell the owner where the response goes.
+- Response metadata is ``{half, face[2:0], kind[1:0], beat[3:0], last}``, 11 bits. The kind is 0
+  for data, 1 for activity and 2 for a miss.
+- At 128 bits, data beat r carries face row r. At 64 bits, beat 2r+h carries voxels 4h to 4h+3 of
+  face row r. Voxel i of a 128-bit row sits in bits ``[16i+15:16i]``.
+- The activity beat has kind 1, the activity word in bits [63:0] and ``last`` set. A miss is a
+  single beat of kind 2 with ``last`` set. The beat field is the data beat index and 0 otherwise.
+
+Face latency budget
+-------------------
+
+We count clock edges from the request leaving the requester's boundary register. The requirement
+is ten cycles to the first row in the requester's halo buffer, for a request that finds its owner's
+face server and both crossbar ports idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Place
+     - Step
+   * - 1
+     - spine
+     - request crossbar stage
+   * - 2
+     - owner
+     - request input register
+   * - 3
+     - owner
+     - table captures the bucket address carried in the request
+   * - 4
+     - owner
+     - tag compare, hit and slot registered
+   * - 5
+     - owner
+     - bank captures the first face row address
+   * - 6
+     - owner
+     - bank data in the response output register
+   * - 7
+     - spine
+     - response crossbar stage
+   * - 8
+     - requester
+     - response input register
+   * - 9
+     - requester
+     - halo buffer captures the row
+
+At 128 bits that is nine cycles with one to spare. At 64 bits the first row arrives as two beats and
+is complete at edge 10 with no spare, so the first row read of a face never waits for the window.
+This is why it has the highest bank priority.
+
+Throughput
+----------
+
+Each slice must take one target every 128 cycles, which is the 128 window beats of one target.
+
+- A target's six requests go to six different owners and do not contend with each other. They share
+  only the requester's response port, which carries 6 x 9 = 54 beats per target at 128 bits and
+  6 x 17 = 102 at 64 bits, against 128 cycles.
+- On average each face server also answers six faces per 128 cycles, since every slice sends six
+  requests per target and the owner hash spreads them evenly. Its response port carries the same
+  54 or 102 beats.
+- The window reads three rows per two-cycle row time, 192 rows per target or 48 per bank. A face
+  takes 9 to 12 bank reads (eight rows and one to four bitmap rows), so six faces add at most 72.
+  Each bank is busy in about half of its cycles before fill traffic.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+- ``clk`` runs at 1.0 GHz from the west pin.
+- ``clk_ctl`` runs at 500 MHz. ``sgw_clk_div`` at the west end of the spine divides ``clk`` by two,
+  and in scan mode its clock mux passes ``clk`` instead. The divider is stopped only by the control
+  reset, so the control clock runs through a core reset.
+- ``ctl_phase`` is registered in the ``clk`` domain and is high in the ``clk`` cycle that ends on a
+  ``clk_ctl`` rising edge. It gives the phase of the control clock at the boundary.
+- Paths between ``clk`` and ``clk_ctl`` are timed as synchronous paths, with no synchronizer. The
+  core reads the control registers and the control domain reads the core's counters this way.
+- Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 10 ps in every mode.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous to ``clk``. Each is sampled by a two-flop
+``sgw_reset_sync`` in the ``clk`` domain and is synchronous in both assertion and release. No
+register has an asynchronous clear, because no ASAP7 scan flop has one. Every forced handshake and
+every forced configuration value is derived from a registered reset signal. In scan mode both
+resets are held deasserted so that they cannot disturb the shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 8 clk cycles
+     - the slices, the spine datapath, the event counters and the block tables (by the 256-cycle
+       clear after release)
+   * - ``ctl_rst_n``
+     - 16 clk cycles
+     - the control registers, which return to their defaults
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` becomes ``core_rst_n`` after the synchronizer, then passes one pipeline register per slice
+branch and is registered once or twice more inside the slice. Every core register with a reset
+clears on a single edge. Because the pin is sampled without relation to ``clk``, a pin held low for
+8 cycles is seen low on at least seven edges, well over the one that is needed. The table clear
+starts after release.
+
+Control reset
+~~~~~~~~~~~~~
+
+``ctl_rst_n`` becomes ``ctl_rst_sync`` after the synchronizer. A copy delayed by four ``clk`` cycles
+stops the divider, so the control clock still gives two edges after ``ctl_rst_sync`` is asserted.
+The control registers take their reset from a two-stage pipeline on ``clk_ctl`` fed from
+``ctl_rst_sync``. These two edges load it, and after the divider restarts the registers stay in
+reset for two more ``clk_ctl`` edges. The chain needs about six ``clk`` cycles of low time, and we
+require 16 (eight ``clk_ctl`` periods) for margin.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 16 36
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``clk_ctl``
+   * - func
+     - 0
+     - 0
+     - 1.0 GHz
+     - ``clk`` / 2
+   * - shift
+     - 1
+     - free (1 to shift, 0 to capture)
+     - 100 MHz
+     - ``clk`` through the divider's bypass
+
+The shift-mode constraints fix ``scan_mode`` only and leave ``scan_en`` free. Capture paths, on
+which ``clk_ctl`` is the bypassed ``clk``, are then timed as well as the shift paths. Scan is full,
+with clock gates behind ``sgw_clock_gate``. There are eight chains per slice and sixteen at the top,
+and each top chain runs through its own top segment and four slice chains.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 18 26
+
+   * - Memory
+     - Macro
+     - Per slice
+     - Block
+     - Size (um)
+     - Use
+   * - bank
+     - ``fakeram_256x128``
+     - 4
+     - 32
+     - 16.72 x 84.0
+     - voxels, bitmaps, x-edge columns
+   * - block table
+     - ``fakeram_256x64``
+     - 1
+     - 8
+     - 16.72 x 42.0
+     - two-way buckets
+   * - halo buffer
+     - ``fakeregfile_128x64``
+     - 2
+     - 16
+     - 8.36 x 33.6
+     - faces of the current and next target
+
+The macros cover 5,618 + 702 + 562 = 6,882 um2 per slice, 56 macros in the block.
+
+- The macros have typical-only Liberty (0.7 V, 25 C). Every timing figure through them is an
+  estimate and carries a 10% derate.
+- Their pins all lie on the left edge on M4, and they block M1 to M4.
+- The kit's ``fakeregfile`` model has the wrong ports, so ``sgw_halo_ram`` comes with our own model.
+- The macros have no GDS and are black boxes in DRC and LVS.
+
+Floorplan
+=========
+
+The block is a rectangle of about 2.5:1 with two rows of four slices and the top logic in the spine
+between them. Slices 0 to 3 form the north row from west to east, placed R0. Slices 4 to 7 form the
+south row, placed MX, so the south row is the north row flipped about the x axis. Every slice then
+has its window pins on the die edge and its crossbar, target and fill pins on the spine. Targets,
+fill, AXI4-Lite, the resets, the test pins and the clock enter on the west edge, within the spine's
+band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - slice
+     - 184 x 106
+     - (6,882 macro + 3,500 cell um2) / 0.53 = 19,600 um2, with w = 1.25h + 51
+   * - spine
+     - 90 high
+     - 1,860 signals over 25 usable tracks per um on M4 and M6
+   * - channels between slices
+     - 10
+     - within the 12 um limit
+   * - west and east margins
+     - 10
+     - within the 12 um limit
+   * - north and south margins
+     - 6
+     - window port buffers
+   * - die
+     - 786 x 314
+     - 4 x 184 + 50 by 2 x 106 + 102
+
+Slice outline
+-------------
+
+- The cell area per slice is about 4,200 scan flops at 0.38 um2 (1,596 um2) and 17,000 other cells
+  at 0.08 um2 (1,360 um2). The 2,956 um2 grows to about 3,500 um2 with the clock tree and repair.
+- Utilization is standard cells plus macros over the slice area. At 53% the slice needs
+  10,382 / 0.53 = 19,600 um2.
+- The shape follows from the die. Its width is 4w + 50 and its height 2h + 102, and a 2.5:1 ratio
+  gives w = 1.25h + 51. With the area above, h = 106.5 and w = 184.1. We round to 184 x 106 um
+  (19,504 um2), which puts the estimate at 53.2%.
+- The banks stand in two facing pairs, one at the west end and one at the east end, placed MY and R0
+  within each pair. The bank logic of a pair sits in the channel between its two pin edges. The
+  other logic fills the middle, with the window toward the die edge and the face server, table,
+  fill path, halo buffers and requester toward the spine. Routing crosses the macros on M5 and M6.
+
+Spine
+-----
+
+- At ``FACE_WIDTH`` 128 the center cut carries 1,120 response, 360 request, 270 fill and 110
+  target and control signals, 1,860 in all.
+- M4 and M6 together offer 25 usable tracks per um of spine height. The signals fill 74 um of
+  tracks, and 93 um would keep them at 80%. We plan 90 um, where they use 83% of the tracks. A
+  trial global route of the top, with the crossbars placed, confirms the height before the outline
+  is frozen.
+- At ``FACE_WIDTH`` 64 the demand falls to about 1,350 signals, and the spine can shrink to about
+  70 um.
+
+Die
+---
+
+- The width is four slices, three 10 um channels and two 10 um margins, 4 x 184 + 50 = 786 um.
+- The height is two slices, the spine and two 6 um margins, 2 x 106 + 90 + 12 = 314 um.
+- That gives 786 x 314 um, a ratio of 2.50 and an area of 0.247 mm2.
+
+Outline after first synthesis
+-----------------------------
+
+We set the outline again from the cell area of the first synthesis of the full design. The table
+below takes those figures when they exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - First synthesis
+   * - cell area per slice before the tree (um2)
+     - 2,956
+     - not yet run
+   * - slice (um)
+     - 184 x 106
+     - not yet run
+   * - spine (um)
+     - 90
+     - not yet run
+   * - die (um)
+     - 786 x 314
+     - not yet run
+
+Clock plan
+==========
+
+Insertion delay is measured at SS with the derate, from the ``clk`` pin to every register and SRAM
+clock pin, flat across both levels. The abutted clusters are built to the same figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Share of the ``clk`` insertion
+     - ps
+   * - top trunk, ``clk`` pin to the slice clock pins
+     - 340
+   * - inside a slice
+     - 230
+   * - kept back
+     - 25
+   * - total
+     - 595
+
+- The clock pin of slice 3 is about 690 um of wire from the west pin. On a repeated M6 line with
+  SLVT buffers this costs about 280 ps at SS, which leaves 60 ps of the top's share for the three
+  levels of branching to eight slice pins.
+- The trunk therefore uses SLVT buffers and double-width wires on M6-M7. It runs from the west pin
+  to the center of the spine and then as a balanced tree to the eight slice clock pins. The top's
+  own registers are balanced to the slices' register arrival.
+- ``clk_ctl`` is held to 714 ps, which leaves 119 ps over the ``clk`` figure for the divider and its
+  mux.
+- Skew is at most 100 ps per domain.
+- Above the last buffer level, clock nets run on M5-M6 in the slices and on M6-M7 at the top, apart
+  from vias and pin stubs.
+- The SLVT buffers count toward the limit of 25% SLVT cells at each level.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Grid
+     - Signal routing
+   * - slice
+     - M1-M2 rails, M5-M6 straps, power pins on M6
+     - M1-M6
+   * - top
+     - M8-M9 mesh
+     - M1-M7
+
+Power enters through bumps, modelled as feed points on the M9 straps under 16 um pads, with VDD and
+VSS alternating on a 50 um grid. Over 786 x 314 um that is about 15 by 6 pads.
+
+The static drop is at most 2% per rail, and the drops of the two levels add. We share it as 0.6%
+inside a slice and 1.4% from the bumps to the slice pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20
+
+   * - Macro
+     - mW each
+     - Per slice
+     - Per slice (mW)
+   * - ``fakeram_256x128``
+     - 3.0
+     - 4
+     - 12.0
+   * - ``fakeram_256x64``
+     - 2.0
+     - 1
+     - 2.0
+   * - ``fakeregfile_128x64``
+     - 1.5
+     - 2
+     - 3.0
+
+Macro power is 17 mW per slice and 136 mW for the block.
+
+Long-life set-up
+================
+
+A kit-tightening script applies the long-life set-up to the installed ASAP7 kit at build time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Setting
+     - Value
+   * - late cell derate
+     - 1.0815, which is 5% OCV times the 3% end-of-life derate (1.05 x 1.03)
+   * - maximum transition, data nets
+     - 150 ps
+   * - maximum transition, clock nets
+     - 80 ps
+   * - clock layers above the last buffer level
+     - M5-M6 in slices, M6-M7 at the top
+
+RTL freeze
+==========
+
+The RTL is not yet frozen. ``FACE_WIDTH`` may still move from 128 to 64, and the outline figures
+above will be replaced by those of the first synthesis. The outline joins the locked sign-off
+targets at freeze.

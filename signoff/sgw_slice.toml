@@ -1,0 +1,34 @@
+include = "signoff/sgw_slice.limits.toml"
+design = "designs/sgw_slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+odb = "build/slice/final.odb"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/slice/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# The kit's model of the register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

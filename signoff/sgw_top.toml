@@ -1,0 +1,40 @@
+include = "signoff/sgw_top.limits.toml"
+design = "designs/sgw_top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# The kit's model of the register file has other ports than its LEF and Liberty.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "sgw_slice"
+lef = "build/slice/views/sgw_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/sgw_slice_ss.lib", fast = "build/slice/views/sgw_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -51,7 +51,6 @@ module sgw_face_server
   typedef enum logic [1:0] {
     READ_IDLE,
     READ_ROWS,
-    READ_ACTIVITY,
     READ_MISS
   } read_state_t;
 
@@ -61,7 +60,7 @@ module sgw_face_server
   logic [1:0]          request_write;
   logic [1:0]          request_read;
   logic                request_accept;
-  logic                in_valid;
+  logic                in_valid;               // queue not empty
   logic [REQ_BITS-1:0] in_data;
   logic                lookup_issue;
   lookup_state_t       lookup_state;
@@ -74,6 +73,11 @@ module sgw_face_server
   logic                offer_hit;
   logic [3:0]          offer_slot;
   logic                start;
+  logic                read_allowed;
+  logic                activity_pending;
+  logic [2:0]          activity_dest;
+  logic                activity_half;
+  logic [2:0]          activity_face;
   read_state_t         read_state;
   read_state_t         current_state;
   logic [3:0]          read_slot;
@@ -116,12 +120,14 @@ module sgw_face_server
   logic                row_valid;
   logic [1:0]          row_kind;
   logic [127:0]        row_data;
+  logic [2:0]          row_dest;
+  logic                row_half;
+  logic [2:0]          row_face;
 
   // REQUEST QUEUE
-  // Four entries let a requester place all of its faces while this server is busy,
-  // so a request for a busy owner does not hold back its requests to other owners.
+  // Four entries take requests from several requesters while this server is busy,
+  // so a requester's request to a busy owner rarely holds back its other requests.
   assign request_accept = req_in_valid && req_in_ready;
-  assign in_valid       = (request_count != 3'd0);
   assign in_data        = request_data[request_read];
   assign lookup_issue   = in_valid && (lookup_state == LOOKUP_EMPTY);
   assign request_next   = request_count + {2'b00, request_accept} - {2'b00, lookup_issue};
@@ -129,11 +135,13 @@ module sgw_face_server
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_count <= 3'd0;
+      in_valid      <= 1'b0;
       request_write <= 2'd0;
       request_read  <= 2'd0;
       req_in_ready  <= 1'b0;
     end else begin
       request_count <= request_next;
+      in_valid      <= (request_next != 3'd0);
       request_write <= request_write + {1'b0, request_accept};
       request_read  <= request_read + {1'b0, lookup_issue};
       req_in_ready  <= (request_next < 3'd4);
@@ -196,9 +204,8 @@ module sgw_face_server
 
   // READ SEQUENCER
   // An idle sequencer starts on the table result in the same cycle, so the first
-  // row address reaches the bank on the edge after the tag compare. It may also
-  // start while the activity beat of the previous face is pushed.
-  assign start = ((read_state == READ_IDLE) || push_activity) && offer_valid;
+  // row address reaches the bank on the edge after the tag compare.
+  assign start = (read_state == READ_IDLE) && offer_valid;
 
   always_comb begin
     current_state = read_state;
@@ -209,27 +216,32 @@ module sgw_face_server
     end
   end
 
-  assign current_slot         = start ? offer_slot : read_slot;
-  assign current_face         = start ? lookup_face : read_face;
-  assign current_half         = start ? lookup_half : read_half;
-  assign current_dest         = start ? lookup_src : read_dest;
-  assign current_row          = start ? 3'd0 : read_row;
-  assign current_rows_done    = start ? 1'b0 : rows_done;
-  assign current_bitmap       = start ? ((lookup_face == 3'd4) ? 2'd3 : 2'd0) : bitmap_bank;
-  assign current_bitmaps_done = start ? 1'b0 : bitmaps_done;
+  assign current_slot         = (read_state == READ_IDLE) ? offer_slot : read_slot;
+  assign current_face         = (read_state == READ_IDLE) ? lookup_face : read_face;
+  assign current_half         = (read_state == READ_IDLE) ? lookup_half : read_half;
+  assign current_dest         = (read_state == READ_IDLE) ? lookup_src : read_dest;
+  assign current_row          = (read_state == READ_IDLE) ? 3'd0 : read_row;
+  assign current_rows_done    = (read_state == READ_IDLE) ? 1'b0 : rows_done;
+  assign current_bitmap       = (read_state == READ_IDLE) ? ((lookup_face == 3'd4) ? 2'd3 : 2'd0) : bitmap_bank;
+  assign current_bitmaps_done = (read_state == READ_IDLE) ? 1'b0 : bitmaps_done;
+
+  // The sequencer goes idle once the last read of a face is granted and leaves the
+  // activity beat pending. The next face may not read until that beat is pushed,
+  // because its rows and bitmap would otherwise overtake or overwrite it.
+  assign push_activity = activity_pending && !landing_bitmap && !landing_data && queue_space;
+  assign read_allowed  = !activity_pending || push_activity;
 
   // Data rows keep at most two rows queued while bitmap rows remain. Bitmap rows
-  // use their own port to another bank in the same cycle, or the cycles in which no
-  // data row may go, so the activity word is ready when the last data row leaves.
+  // use their own port to a bank other than the data row's, so the activity word is
+  // ready when the last data row leaves. A z face reads its one bitmap row last.
   assign bitmap_last   = (current_face >= 3'd4) || (current_bitmap == 2'd3);
-  assign data_turn     = (current_state == READ_ROWS) && !current_rows_done
+  assign data_turn     = (current_state == READ_ROWS) && read_allowed && !current_rows_done
                       && (queue_shallow || (queue_room && (current_bitmaps_done || (current_row == 3'd0))));
-  assign bitmap_turn   = (current_state == READ_ROWS) && !current_bitmaps_done
-                      && !(data_turn && (face_rd_bank == current_bitmap));
+  assign bitmap_turn   = (current_state == READ_ROWS) && read_allowed && !current_bitmaps_done
+                      && (current_rows_done || (face_rd_bank != current_bitmap));
   assign rows_next     = current_rows_done || (data_turn && face_rd_gnt && (current_row == 3'd7));
   assign bitmaps_next  = current_bitmaps_done || (bitmap_turn && bitmap_rd_gnt && bitmap_last);
-  assign push_activity = (read_state == READ_ACTIVITY) && !landing_bitmap && !landing_data && queue_space;
-  assign push_miss     = (current_state == READ_MISS) && queue_space && !push_activity;
+  assign push_miss     = (current_state == READ_MISS) && queue_space && !activity_pending;
 
   // Faces 0 to 3 read one row from each bank in turn. The z faces read all eight
   // rows of bank 3 or bank 0.
@@ -264,14 +276,9 @@ module sgw_face_server
       case (current_state)
         READ_ROWS: begin
           if (rows_next && bitmaps_next) begin
-            read_state <= READ_ACTIVITY;
+            read_state <= READ_IDLE;
           end else begin
             read_state <= READ_ROWS;
-          end
-        end
-        READ_ACTIVITY: begin
-          if (push_activity) begin
-            read_state <= READ_IDLE;
           end
         end
         READ_MISS: begin
@@ -285,6 +292,24 @@ module sgw_face_server
           read_state <= READ_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activity_pending <= 1'b0;
+    end else if ((current_state == READ_ROWS) && rows_next && bitmaps_next) begin
+      activity_pending <= 1'b1;
+    end else if (push_activity) begin
+      activity_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((read_state == READ_ROWS) && !activity_pending) begin
+      activity_dest <= read_dest;
+      activity_half <= read_half;
+      activity_face <= read_face;
     end
   end
 
@@ -368,16 +393,28 @@ module sgw_face_server
   end
 
   // RESPONSE QUEUE
+  // A landing row, a pending activity beat and a miss never coincide, so the row
+  // fields are selected by registered flags alone.
+  assign row_valid = landing_data || push_activity || push_miss;
+
   always_comb begin
-    row_valid = landing_data || push_activity || push_miss;
-    row_kind  = RSP_DATA;
-    row_data  = bank_rd_data[landing_bank];
-    if (push_activity) begin
+    row_kind = RSP_MISS;
+    row_data = 128'd0;
+    row_dest = current_dest;
+    row_half = current_half;
+    row_face = current_face;
+    if (landing_data) begin
+      row_kind = RSP_DATA;
+      row_data = bank_rd_data[landing_bank];
+      row_dest = read_dest;
+      row_half = read_half;
+      row_face = read_face;
+    end else if (activity_pending) begin
       row_kind = RSP_ACTIVITY;
       row_data = {64'd0, activity};
-    end else if (push_miss) begin
-      row_kind = RSP_MISS;
-      row_data = 128'd0;
+      row_dest = activity_dest;
+      row_half = activity_half;
+      row_face = activity_face;
     end
   end
 
@@ -385,11 +422,12 @@ module sgw_face_server
     .clk           (clk),
     .rst_n         (rst_n),
     .row_valid     (row_valid),
+    .row_early     (landing_data || activity_pending || (read_state != READ_ROWS)),
     .row_kind      (row_kind),
     .row_data      (row_data),
-    .row_dest      (push_miss ? current_dest : read_dest),
-    .row_half      (push_miss ? current_half : read_half),
-    .row_face      (push_miss ? current_face : read_face),
+    .row_dest      (row_dest),
+    .row_half      (row_half),
+    .row_face      (row_face),
     .row_index     (landing_row),
     .row_pending   (landing_data || push_activity),
     .space         (queue_space),

@@ -7,6 +7,7 @@ module sgw_face_server_queue
 
   // ROW INPUT
   input  logic                  row_valid,        // the writer checks space or room first
+  input  logic                  row_early,        // registered superset of row_valid, enables storage
   input  logic [1:0]            row_kind,
   input  logic [127:0]          row_data,
   input  logic [2:0]            row_dest,
@@ -106,8 +107,10 @@ module sgw_face_server_queue
   end
 
   // ROW STORAGE
+  // A free entry is written whenever a row may arrive, so the wide write enable
+  // comes from registered state instead of the late push decision.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (space && row_early) begin
       entry_data[write_ptr]  <= row_data;
       entry_kind[write_ptr]  <= row_kind;
       entry_dest[write_ptr]  <= row_dest;
@@ -126,6 +129,8 @@ module sgw_face_server_queue
     end
   end
 
+  // The row input is loaded even when no row arrives, because rsp_out_valid then
+  // falls, and this keeps the late row_valid off the wide load enable.
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (head_valid) begin
@@ -133,7 +138,7 @@ module sgw_face_server_queue
         rsp_out_meta <= beat_meta(entry_kind[read_ptr], entry_half[read_ptr], entry_face[read_ptr],
                                   entry_index[read_ptr], head_part);
         rsp_out_data <= beat_data(entry_data[read_ptr], head_part);
-      end else if (row_valid) begin
+      end else begin
         rsp_out_dest <= row_dest;
         rsp_out_meta <= beat_meta(row_kind, row_half, row_face, row_index, 1'b0);
         rsp_out_data <= beat_data(row_data, 1'b0);

@@ -70,6 +70,18 @@ module sgw_fill
   logic                 header_only;         // a write that ended on its header still unmaps the slot
   logic [5:0]           beat_index;
   logic [1:0]           write_step;
+  logic                 write_valid;
+  logic [1:0]           write_bank;
+  logic [7:0]           write_addr;
+  logic [127:0]         write_data;
+  logic                 write_issue;
+  logic [1:0]           write_count;
+  logic                 write_put;
+  logic                 write_read;
+  logic [1:0]           queue_bank [2];
+  logic [7:0]           queue_addr [2];
+  logic [127:0]         queue_data [2];
+  logic                 table_read_go;       // a commit reads the bucket only after every bank write
   logic                 write_last_step;
   logic                 beat_short;
   logic                 beat_long;
@@ -136,7 +148,7 @@ module sgw_fill
           if (beat_short || beat_long || (beat_index == 6'd1)) begin
             consume = 1'b1;
           end else begin
-            consume = fill_wr_gnt && write_last_step;
+            consume = write_issue && write_last_step;
           end
         end
       end
@@ -172,7 +184,7 @@ module sgw_fill
           end
         end
         FILL_TABLE_READ: begin
-          if (fill_access_ready) begin
+          if (table_read_go && fill_access_ready) begin
             state <= FILL_TABLE_WAIT;
           end
         end
@@ -220,7 +232,7 @@ module sgw_fill
       end
       if (consume) begin
         write_step <= 2'd0;
-      end else if (fill_wr_valid && fill_wr_gnt) begin
+      end else if (write_issue) begin
         write_step <= write_step + 2'd1;
       end
     end
@@ -237,7 +249,7 @@ module sgw_fill
       end else begin
         table_op <= TABLE_UNMAP;
       end
-    end else if ((state == FILL_DATA) && consume && (beat_index == 6'd34)) begin
+    end else if (state == FILL_HAZARD) begin
       table_op <= TABLE_COMMIT;
     end
   end
@@ -246,33 +258,66 @@ module sgw_fill
   // Each bank's bitmap row carries plane b from beat 1 in its low half and plane b+4
   // from beat 2 in its high half.
   always_comb begin
-    fill_wr_valid = (state == FILL_DATA) && in_valid && (beat_index >= 6'd2) && !beat_short && !beat_long;
-    fill_wr_bank  = plane[1:0];
-    fill_wr_addr  = {packet_slot, plane[2], row_y};
-    fill_wr_data  = in_data[127:0];
+    write_valid = (state == FILL_DATA) && in_valid && (beat_index >= 6'd2) && !beat_short && !beat_long;
+    write_bank  = plane[1:0];
+    write_addr  = {packet_slot, plane[2], row_y};
+    write_data  = in_data[127:0];
     if (beat_index == 6'd2) begin
-      fill_wr_bank = write_step;
-      fill_wr_addr = BITMAP_ROW_BASE + {4'd0, packet_slot};
-      fill_wr_data = {in_data[64*write_step +: 64], bitmap_low[64*write_step +: 64]};
+      write_bank = write_step;
+      write_addr = BITMAP_ROW_BASE + {4'd0, packet_slot};
+      write_data = {in_data[64*write_step +: 64], bitmap_low[64*write_step +: 64]};
     end else begin
       case (write_step)
         2'd0: begin
-          fill_wr_addr = {packet_slot, plane[2], row_y};
-          fill_wr_data = in_data[127:0];
+          write_addr = {packet_slot, plane[2], row_y};
+          write_data = in_data[127:0];
         end
         2'd1: begin
-          fill_wr_addr = {packet_slot, plane[2], row_y | 3'd1};
-          fill_wr_data = in_data[255:128];
+          write_addr = {packet_slot, plane[2], row_y | 3'd1};
+          write_data = in_data[255:128];
         end
         2'd2: begin
-          fill_wr_addr = EDGE_ROW_BASE + {2'b00, packet_slot, plane[2], 1'b0};
-          fill_wr_data = edge_low;
+          write_addr = EDGE_ROW_BASE + {2'b00, packet_slot, plane[2], 1'b0};
+          write_data = edge_low;
         end
         default: begin
-          fill_wr_addr = EDGE_ROW_BASE + {2'b00, packet_slot, plane[2], 1'b1};
-          fill_wr_data = edge_high;
+          write_addr = EDGE_ROW_BASE + {2'b00, packet_slot, plane[2], 1'b1};
+          write_data = edge_high;
         end
       endcase
+    end
+  end
+
+  // WRITE QUEUE
+  // Bank writes leave through two registered entries, so the late bank grant only
+  // pops the queue and never reaches the packet state.
+  assign write_issue   = write_valid && (write_count != 2'd2);
+  assign fill_wr_valid = (write_count != 2'd0);
+  assign fill_wr_bank  = queue_bank[write_read];
+  assign fill_wr_addr  = queue_addr[write_read];
+  assign fill_wr_data  = queue_data[write_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= 2'd0;
+      write_put   <= 1'b0;
+      write_read  <= 1'b0;
+    end else begin
+      write_count <= write_count + {1'b0, write_issue} - {1'b0, fill_wr_gnt};
+      if (write_issue) begin
+        write_put <= !write_put;
+      end
+      if (fill_wr_gnt) begin
+        write_read <= !write_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_issue) begin
+      queue_bank[write_put] <= write_bank;
+      queue_addr[write_put] <= write_addr;
+      queue_data[write_put] <= write_data;
     end
   end
 
@@ -281,7 +326,7 @@ module sgw_fill
     if ((state == FILL_DATA) && in_valid && (beat_index == 6'd1)) begin
       bitmap_low <= in_data;
     end
-    if (fill_wr_valid && (beat_index >= 6'd3) && (write_step == 2'd0)) begin
+    if (write_valid && (beat_index >= 6'd3) && (write_step == 2'd0)) begin
       edge_low[row_y]         <= in_data[15:0];
       edge_high[row_y]        <= in_data[127:112];
       edge_low[row_y | 3'd1]  <= in_data[143:128];
@@ -343,7 +388,8 @@ module sgw_fill
     endcase
   end
 
-  assign fill_access_valid  = (state == FILL_TABLE_READ) || ((state == FILL_TABLE_WRITE) && needs_write);
+  assign table_read_go      = (table_op != TABLE_COMMIT) || (write_count == 2'd0);
+  assign fill_access_valid  = ((state == FILL_TABLE_READ) && table_read_go) || ((state == FILL_TABLE_WRITE) && needs_write);
   assign fill_access_write  = (state == FILL_TABLE_WRITE);
   assign fill_access_bucket = (table_op == TABLE_UNMAP) ? map_bucket[packet_slot] : packet_bucket;
   assign fill_access_coord  = packet_coord;

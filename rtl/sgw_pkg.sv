@@ -41,23 +41,15 @@ package sgw_pkg;
   // Owner slice of a block: the offsets 0, +-1, +-2 and +-3 are distinct modulo 8,
   // so a target and its six neighbors fall in seven different slices.
   function automatic logic [2:0] sgw_owner(input logic [23:0] coord);
-    logic [2:0] bx;
-    logic [2:0] by;
-    logic [2:0] bz;
-    bx = coord[2:0];
-    by = coord[10:8];
-    bz = coord[18:16];
-    return bx + {by[1:0], 1'b0} + {bz[1:0], 1'b0} + bz;
+    return coord[2:0] + {coord[9:8], 1'b0} + {coord[17:16], 1'b0} + coord[18:16];
   endfunction
 
   // Table bucket: the low block bits index the bucket directly, and a fold of the
   // upper bits spreads aligned regions over the table.
   function automatic logic [7:0] sgw_bucket(input logic [23:0] coord);
     logic [14:0] upper;
-    logic [7:0]  fold;
     upper = {coord[23:19], coord[15:11], coord[7:3]};
-    fold  = upper[7:0] ^ {1'b0, upper[14:8]};
-    return {2'b00, coord[2:0], coord[10:8]} ^ fold;
+    return {2'b00, coord[2:0], coord[10:8]} ^ upper[7:0] ^ {1'b0, upper[14:8]};
   endfunction
 
   // Neighbor block across face code 0..5 (-x, +x, -y, +y, -z, +z), modulo 256 per axis.

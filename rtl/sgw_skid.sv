@@ -2,7 +2,8 @@
 module sgw_skid
   import sgw_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int FLAG_BITS = 1  // top bits of the word that are reset, such as a last flag
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,13 +43,29 @@ module sgw_skid
     end
   end
 
+  // FLAGS
+  // The flag bits are reset so that a qualifier such as last is never unknown at the port after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_data[WIDTH-1 -: FLAG_BITS] <= '0;
+      out_data[WIDTH-1 -: FLAG_BITS]  <= '0;
+    end else begin
+      if (hold_load) begin
+        hold_data[WIDTH-1 -: FLAG_BITS] <= in_data[WIDTH-1 -: FLAG_BITS];
+      end
+      if (out_load) begin
+        out_data[WIDTH-1 -: FLAG_BITS] <= hold_valid ? hold_data[WIDTH-1 -: FLAG_BITS] : in_data[WIDTH-1 -: FLAG_BITS];
+      end
+    end
+  end
+
   // DATA
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      hold_data <= in_data;
+      hold_data[WIDTH-FLAG_BITS-1:0] <= in_data[WIDTH-FLAG_BITS-1:0];
     end
     if (out_load) begin
-      out_data <= hold_valid ? hold_data : in_data;
+      out_data[WIDTH-FLAG_BITS-1:0] <= hold_valid ? hold_data[WIDTH-FLAG_BITS-1:0] : in_data[WIDTH-FLAG_BITS-1:0];
     end
   end
 

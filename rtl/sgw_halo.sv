@@ -65,24 +65,41 @@ module sgw_halo
   assign is_activity = beat_valid && (beat_kind == RSP_ACTIVITY);
 
   // BUFFER WRITE
-  // An activity word goes to both buffers so that either half of a read returns it.
+  // Activity words are kept in pairs, one word in each buffer, so that the
+  // window reads the four words that start a target in two reads.
   logic [1:0]  write_en;
   logic [6:0]  write_addr;
   logic [63:0] write_data [2];
+  logic [2:0]  activity_row;
+  logic        activity_buffer;
+  logic [1:0]  activity_en;
+
+  always_comb begin
+    case (beat_face)
+      3'd0:    {activity_row, activity_buffer} = {3'd0, 1'b0};
+      3'd1:    {activity_row, activity_buffer} = {3'd0, 1'b1};
+      3'd2:    {activity_row, activity_buffer} = {3'd1, 1'b0};
+      3'd4:    {activity_row, activity_buffer} = {3'd1, 1'b1};
+      3'd3:    {activity_row, activity_buffer} = {3'd2, 1'b0};
+      default: {activity_row, activity_buffer} = {3'd2, 1'b1};
+    endcase
+  end
+
+  assign activity_en = {is_activity && activity_buffer, is_activity && !activity_buffer};
 
   if (FACE_WIDTH == 128) begin : g_wide
     // A data beat past row 7 is dropped, so it can never overwrite another row.
     assign beat_in_face  = !beat_index[3];
-    assign write_en      = {2{is_data || is_activity}};
-    assign write_addr    = is_activity ? {beat_half, ACTIVITY_FACE, beat_face} : {beat_half, beat_face, beat_index[2:0]};
+    assign write_en      = {2{is_data}} | activity_en;
+    assign write_addr    = is_activity ? {beat_half, ACTIVITY_FACE, activity_row} : {beat_half, beat_face, beat_index[2:0]};
     assign write_data[0] = beat_data[63:0];
     assign write_data[1] = is_activity ? beat_data[63:0] : beat_data[127:64];
   end else begin : g_narrow
     assign beat_in_face  = 1'b1;
     // Data beat 2r+h carries voxels 4h to 4h+3 of face row r.
-    assign write_en[0]   = is_activity || (is_data && !beat_index[0]);
-    assign write_en[1]   = is_activity || (is_data && beat_index[0]);
-    assign write_addr    = is_activity ? {beat_half, ACTIVITY_FACE, beat_face} : {beat_half, beat_face, beat_index[3:1]};
+    assign write_en[0]   = activity_en[0] || (is_data && !beat_index[0]);
+    assign write_en[1]   = activity_en[1] || (is_data && beat_index[0]);
+    assign write_addr    = is_activity ? {beat_half, ACTIVITY_FACE, activity_row} : {beat_half, beat_face, beat_index[3:1]};
     assign write_data[0] = beat_data[63:0];
     assign write_data[1] = beat_data[63:0];
   end

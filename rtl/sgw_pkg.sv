@@ -4,7 +4,7 @@ package sgw_pkg;
   // FACE PATH
   // Width of the inter-slice response path. A hardened slice takes no parameter
   // override, so the choice lives here.
-  parameter int FACE_WIDTH = 128;
+  parameter int FACE_WIDTH = 64;
   parameter int FACE_BEATS = 1024 / FACE_WIDTH;
   parameter int BEAT_BITS  = 4;
 

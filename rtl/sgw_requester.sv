@@ -44,7 +44,10 @@ module sgw_requester
   output logic [15:0]         tq_background,
   output logic                tq_half,
   output logic [5:0]          tq_face_miss,
+  // Halves are released through win_half_free alone.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                win_done,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                win_half_free,
 
   // HAZARD
@@ -77,6 +80,12 @@ module sgw_requester
   logic          assign_free;
   logic          assign_half;
   logic          offer_half;
+  logic          release_seen;
+  logic          release_event;
+  logic          release_half;
+  logic [1:0]    release_step;
+  logic [5:0]    released        [2];   // faces the next target of a half may request
+  logic [5:0]    released_now    [2];
   half_state_t   half_state      [2];
   logic [2:0]    half_ends       [2];
   logic [5:0]    half_face_miss  [2];
@@ -93,6 +102,7 @@ module sgw_requester
   logic [2:0]    prepare_face;
   logic [23:0]   prepare_coord;
   logic          prepare_free;
+  logic          prepare_released;
   logic          request_load;
 
   // TARGET INTAKE
@@ -153,8 +163,55 @@ module sgw_requester
 
   // HALO HALVES
   // Targets take the halves in turn, and the window frees them in the same order.
-  // A half can be taken again in the cycle that win_done frees it.
-  assign assign_free = (half_state[assign_half] == HALF_FREE) || (win_done && (win_half_free == assign_half));
+  // The window releases the faces of a half in three steps as its target runs
+  // (face 4, then faces 0 to 2, then faces 3 and 5), and win_half_free changes
+  // at each step. The next target of the half is assigned after the first step,
+  // and each of its requests waits until its face has been released.
+  function automatic logic [5:0] step_faces(input logic [1:0] step);
+    case (step)
+      2'd0:    return 6'b010000;
+      2'd1:    return 6'b000111;
+      default: return 6'b101000;
+    endcase
+  endfunction
+
+  assign release_event = (win_half_free != release_seen);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      released_now[h] = released[h];
+      if (release_event && (release_half == 1'(h))) begin
+        released_now[h] = released[h] | step_faces(release_step);
+      end
+    end
+  end
+
+  assign assign_free = (half_state[assign_half] != HALF_COLLECT) && released_now[assign_half][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_seen <= 1'b0;
+      release_half <= 1'b0;
+      release_step <= 2'd0;
+      released[0] <= '1;
+      released[1] <= '1;
+    end else begin
+      release_seen <= win_half_free;
+      if (release_event) begin
+        release_step <= (release_step == 2'd2) ? 2'd0 : release_step + 2'd1;
+        if (release_step == 2'd2) begin
+          release_half <= !release_half;
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (tq_valid && tq_ready && (offer_half == 1'(h))) begin
+          released[h] <= '0;
+        end else begin
+          released[h] <= released_now[h];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,8 +222,8 @@ module sgw_requester
         half_ends[h]  <= 3'd0;
       end
     end else begin
-      if (win_done) begin
-        half_state[win_half_free] <= HALF_FREE;
+      if (release_event && (release_step == 2'd2) && (half_state[release_half] == HALF_WINDOW)) begin
+        half_state[release_half] <= HALF_FREE;
       end
       if (assign_target) begin
         assign_half             <= !assign_half;
@@ -206,6 +263,16 @@ module sgw_requester
   assign tq_face_miss  = half_face_miss[offer_half];
 
   // FACE REQUEST ISSUE
+  // Faces go out in the order the window releases them: 4, 0, 1, 2, 3, 5.
+  function automatic logic [2:0] face_after(input logic [2:0] face);
+    case (face)
+      3'd4:    return 3'd0;
+      3'd2:    return 3'd3;
+      3'd3:    return 3'd5;
+      default: return face + 3'd1;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
@@ -219,17 +286,19 @@ module sgw_requester
   always_ff @(posedge clk) begin
     if (assign_target) begin
       issue_half  <= assign_half;
-      issue_face  <= 3'd0;
+      issue_face  <= 3'd4;
       issue_coord <= intake_coord;
     end else if (issue_active && prepare_free) begin
-      issue_face <= issue_face + 3'd1;
+      issue_face <= face_after(issue_face);
     end
   end
 
   // The neighbor coordinate is registered before the owner and bucket are derived
-  // from it, to keep the adders out of one cycle.
-  assign request_load = prepare_valid && (!req_out_valid || req_out_ready);
-  assign prepare_free = !prepare_valid || request_load;
+  // from it, to keep the adders out of one cycle. A prepared request waits there
+  // until its face is released.
+  assign prepare_released = released_now[prepare_half][prepare_face];
+  assign request_load     = prepare_valid && prepare_released && (!req_out_valid || req_out_ready);
+  assign prepare_free     = !prepare_valid || request_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,7 +320,7 @@ module sgw_requester
     if (!rst_n) begin
       req_out_valid <= 1'b0;
     end else if (!req_out_valid || req_out_ready) begin
-      req_out_valid <= prepare_valid;
+      req_out_valid <= prepare_valid && prepare_released;
     end
   end
 
@@ -263,8 +332,8 @@ module sgw_requester
   end
 
   // SLOT HAZARD
-  // A held target keeps its slot busy until the window frees its half, which covers
-  // the window's own reads as well.
+  // A held target keeps its slot busy until the next target takes its half. By then
+  // the window has taken it, and the window's own busy flags cover its reads.
   always_comb begin
     target_slot_busy = '0;
     if ((intake_state == INTAKE_WAIT) && target_result_valid && target_result_hit) begin

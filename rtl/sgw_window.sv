@@ -16,7 +16,7 @@ module sgw_window
   input  logic                  tq_half,
   input  logic [5:0]            tq_face_miss,
   output logic                  win_done,        // last beat accepted on win_*
-  output logic                  win_half_free,   // halo half released, qualified by win_done
+  output logic                  win_half_free,   // changes at each release step
   output logic [SLOTS-1:0]      win_slot_busy,
 
   // BANK READS
@@ -47,8 +47,8 @@ module sgw_window
   // PORT OWNERS
   localparam logic [3:0] OWNER_ZERO     = 4'd3;   // row 0 of plane 0 of a target
   localparam logic [3:0] OWNER_BITMAP   = 4'd4;
-  localparam logic [3:0] OWNER_ACTIVITY = 4'd5;   // plus face
-  localparam logic [3:0] OWNER_PLANE    = 4'd11;  // plus face
+  localparam logic [3:0] OWNER_ACTIVITY = 4'd5;   // plus pair
+  localparam logic [3:0] OWNER_PLANE    = 4'd8;   // plus face
 
   localparam logic [2:0] ACTIVITY_FACE = 3'd6;
 
@@ -114,6 +114,20 @@ module sgw_window
     return masked;
   endfunction
 
+  // Activity words sit in pairs at face code 6, one word in each buffer: faces
+  // 0 and 1, faces 2 and 4, faces 3 and 5. The first two pairs start a target.
+  function automatic logic [1:0] activity_pair(input logic [2:0] face);
+    case (face)
+      3'd0, 3'd1: return 2'd0;
+      3'd2, 3'd4: return 2'd1;
+      default:    return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic activity_buffer(input logic [2:0] face);
+    return (face == 3'd1) || (face == 3'd4) || (face == 3'd5);
+  endfunction
+
   // TARGET ENTRIES
   // Two entries, indexed by the low bit of a 2-bit target sequence number. The
   // full number tags every prefetched word, so a stale word of the target
@@ -172,19 +186,6 @@ module sgw_window
   always_comb begin
     for (int seq = 0; seq < 4; seq++) begin
       target_ready[seq] = entry_valid[seq % 2] && (entry_seq[seq % 2] == 2'(seq));
-    end
-  end
-
-  // Done and half release
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      win_done      <= 1'b0;
-      win_half_free <= 1'b0;
-    end else begin
-      win_done <= target_done;
-      if (target_done) begin
-        win_half_free <= entry_half[done_seq[0]];
-      end
     end
   end
 
@@ -278,6 +279,33 @@ module sgw_window
     if (consume) begin
       out_row <= next_row[5:0];
       out_target <= next_seq[0];
+    end
+  end
+
+  // Done and half release
+  // The faces of a half are released in three steps, each once the last read
+  // of them has been made: face 4 when the engine takes row 7, faces 0 to 2
+  // when the plane rows of plane 7 are held, and faces 3 and 5 when the engine
+  // takes row 63. win_half_free changes at every step.
+  logic planes_last;
+  logic planes_last_seen;
+  logic release_step;
+
+  assign planes_last  = plane_valid[0] && plane_valid[1] && plane_valid[2] && (plane_index[2:0] == 3'd7);
+  assign release_step = (consume && ((next_row[5:0] == 6'd7) || (next_row[5:0] == 6'd63)))
+                     || (planes_last && !planes_last_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_done         <= 1'b0;
+      win_half_free    <= 1'b0;
+      planes_last_seen <= 1'b0;
+    end else begin
+      win_done         <= target_done;
+      planes_last_seen <= planes_last;
+      if (release_step) begin
+        win_half_free <= !win_half_free;
+      end
     end
   end
 
@@ -435,7 +463,7 @@ module sgw_window
     );
 
     always_ff @(posedge word_clock) begin
-      word_data <= halo_rd_data[63:0];
+      word_data <= halo_rd_data[64*activity_buffer(3'(face)) +: 64];
     end
 
     assign activity_word[face] = word_data;
@@ -598,6 +626,7 @@ module sgw_window
     logic       valid;
     logic       speculative;
     logic [3:0] owner;
+    logic [1:0] words;     // buffers kept by an activity read
     logic [6:0] address;
     logic [7:0] item;
   } halo_request_t;
@@ -667,7 +696,8 @@ module sgw_window
       bitmap_granted[word] = bank_granted[word] && (port_owner[word] == OWNER_BITMAP);
     end
     for (int face = 0; face < 6; face++) begin
-      activity_granted[face] = halo_rd_en && (halo_port.owner == OWNER_ACTIVITY + 4'(face));
+      activity_granted[face] = halo_rd_en && (halo_port.owner == OWNER_ACTIVITY + {2'b00, activity_pair(3'(face))})
+                            && (activity_buffer(3'(face)) ? halo_port.words[1] : halo_port.words[0]);
     end
     for (int face = 0; face < 3; face++) begin
       plane_granted[face] = halo_rd_en && (halo_port.owner == OWNER_PLANE + 4'(face));
@@ -825,7 +855,7 @@ module sgw_window
       logic halo_owned;
       logic busy;
       halo_plain        = halo_chosen[role];
-      halo_owned        = halo_chosen[role] || halo_chosen[12 + role];
+      halo_owned        = halo_chosen[role] || halo_chosen[9 + role];
       busy              = pending_valid[role] || landing[role] || bank_asked[role] || halo_plain;
       want_row[0][role] = !busy && fetch_ok_now[role];
       want_ahead[role]  = busy && may_consume_held && fetch_ok_ahead[role];
@@ -867,23 +897,38 @@ module sgw_window
     for (int face = 0; face < 6; face++) begin
       logic owned;
       case (face)
-        0:       owned = halo_chosen[4];
-        1:       owned = halo_chosen[5];
-        2:       owned = halo_chosen[6];
-        3:       owned = halo_chosen[10];
-        4:       owned = halo_chosen[3];
-        default: owned = halo_chosen[11];
+        0, 1:    owned = halo_chosen[4];
+        2, 4:    owned = halo_chosen[3];
+        default: owned = halo_chosen[8];
       endcase
       want_activity[face] = !activity_ready[face][activity_target[face]] && !owned
                          && target_ready[activity_target[face]];
     end
     for (int face = 0; face < 3; face++) begin
       logic owned;
-      owned            = halo_chosen[7 + face];
+      owned            = halo_chosen[5 + face];
       want_plane[face] = !plane_valid[face] && !plane_landing[face] && !owned
                       && target_ready[plane_index[4:3]] && activity_ready[face][plane_index[4:3]];
     end
     want_zero = !zero_valid && !zero_landing && target_ready[zero_target] && bitmap_ready[0][zero_target];
+  end
+
+  // A pair read serves the target of the buffer 0 word if that word is wanted,
+  // and keeps the other word only if it is wanted for the same target.
+  logic       want_pair   [3];
+  logic [1:0] pair_target [3];
+  logic [1:0] pair_words  [3];
+
+  always_comb begin
+    for (int pair = 0; pair < 3; pair++) begin
+      logic [2:0] low;
+      logic [2:0] high;
+      low  = (pair == 0) ? 3'd0 : (pair == 1) ? 3'd2 : 3'd3;
+      high = (pair == 0) ? 3'd1 : (pair == 1) ? 3'd4 : 3'd5;
+      pair_target[pair] = want_activity[low] ? activity_target[low] : activity_target[high];
+      pair_words[pair]  = {want_activity[high] && (activity_target[high] == pair_target[pair]), want_activity[low]};
+      want_pair[pair]   = want_activity[low] || want_activity[high];
+    end
   end
 
   // Port plans
@@ -892,7 +937,7 @@ module sgw_window
   // zero and bitmap words, late activity words, and last the speculative rows
   // so that they never block a fetch the engine waits for.
   localparam int BANK_CHOICES = 8;
-  localparam int HALO_CHOICES = 15;
+  localparam int HALO_CHOICES = 12;
 
   function automatic logic [15:0] first_wish(input logic [15:0] wishes);
     logic [15:0] first;
@@ -923,11 +968,13 @@ module sgw_window
   endfunction
 
   function automatic halo_request_t halo_request(input logic wish, input logic speculative, input logic [3:0] owner,
-                                                 input logic [6:0] address, input logic [7:0] item);
+                                                 input logic [1:0] words, input logic [6:0] address,
+                                                 input logic [7:0] item);
     halo_request_t request;
     request.valid       = wish;
     request.speculative = speculative;
     request.owner       = owner;
+    request.words       = words;
     request.address     = address;
     request.item        = item;
     return request;
@@ -956,7 +1003,7 @@ module sgw_window
         item   = (plan == 0) ? next_row : row_ahead;
         wish   = want_row[plan][role];
         halo_wishes[plan][role] = wish && source.halo;
-        halo_choice[plan][role] = halo_request(wish && source.halo, 1'b0, 4'(role),
+        halo_choice[plan][role] = halo_request(wish && source.halo, 1'b0, 4'(role), 2'b00,
                                                {entry_half[item[6]], source.face, source.row}, item);
         for (int bank = 0; bank < 4; bank++) begin
           bank_wishes[plan][bank][role] = wish && !source.halo && (source.bank == 2'(bank));
@@ -965,35 +1012,29 @@ module sgw_window
         end
       end
 
-      // activity words that gate the first rows of a target
-      for (int rank = 0; rank < 4; rank++) begin
-        logic [2:0] face;
+      // activity pairs that gate the first rows of a target, face 4 first
+      for (int rank = 0; rank < 2; rank++) begin
+        logic [1:0] pair;
         logic [1:0] target;
-        face   = (rank == 0) ? 3'd4 : 3'(rank - 1);
-        target = activity_target[face];
-        halo_wishes[plan][3 + rank] = want_activity[face];
-        halo_choice[plan][3 + rank] = halo_request(want_activity[face], 1'b0, OWNER_ACTIVITY + {1'b0, face},
-                                                   {entry_half[target[0]], ACTIVITY_FACE, face}, {target, 6'd0});
+        pair   = (rank == 0) ? 2'd1 : 2'd0;
+        target = pair_target[pair];
+        halo_wishes[plan][3 + rank] = want_pair[pair];
+        halo_choice[plan][3 + rank] = halo_request(want_pair[pair], 1'b0, OWNER_ACTIVITY + {2'b00, pair}, pair_words[pair],
+                                                   {entry_half[target[0]], ACTIVITY_FACE, 1'b0, pair}, {target, 6'd0});
       end
 
       // plane rows
       for (int face = 0; face < 3; face++) begin
-        halo_wishes[plan][7 + face] = want_plane[face];
-        halo_choice[plan][7 + face] = halo_request(want_plane[face], 1'b0, OWNER_PLANE + 4'(face),
+        halo_wishes[plan][5 + face] = want_plane[face];
+        halo_choice[plan][5 + face] = halo_request(want_plane[face], 1'b0, OWNER_PLANE + 4'(face), 2'b00,
                                                    {entry_half[plane_index[3]], 3'(face), plane_index[2:0]},
                                                    {plane_index[4:3], 6'd0});
       end
 
-      // activity words needed only after row 7
-      for (int rank = 0; rank < 2; rank++) begin
-        logic [2:0] face;
-        logic [1:0] target;
-        face   = (rank == 0) ? 3'd3 : 3'd5;
-        target = activity_target[face];
-        halo_wishes[plan][10 + rank] = want_activity[face];
-        halo_choice[plan][10 + rank] = halo_request(want_activity[face], 1'b0, OWNER_ACTIVITY + {1'b0, face},
-                                                    {entry_half[target[0]], ACTIVITY_FACE, face}, {target, 6'd0});
-      end
+      // activity pair needed from row 7 on
+      halo_wishes[plan][8] = want_pair[2];
+      halo_choice[plan][8] = halo_request(want_pair[2], 1'b0, OWNER_ACTIVITY + 4'd2, pair_words[2],
+                                          {entry_half[pair_target[2][0]], ACTIVITY_FACE, 3'd2}, {pair_target[2], 6'd0});
 
       // row zero of the next target
       bank_wishes[plan][0][3] = want_zero;
@@ -1015,9 +1056,9 @@ module sgw_window
         logic    wish;
         source = source_ahead[role];
         wish   = (plan == 0) && want_ahead[role];
-        halo_wishes[plan][12 + role] = wish && source.halo;
-        halo_choice[plan][12 + role] = halo_request(wish && source.halo, 1'b1, 4'(role),
-                                                    {entry_half[row_ahead[6]], source.face, source.row}, row_ahead);
+        halo_wishes[plan][9 + role] = wish && source.halo;
+        halo_choice[plan][9 + role] = halo_request(wish && source.halo, 1'b1, 4'(role), 2'b00,
+                                                   {entry_half[row_ahead[6]], source.face, source.row}, row_ahead);
         for (int bank = 0; bank < 4; bank++) begin
           bank_wishes[plan][bank][5 + role] = wish && !source.halo && (source.bank == 2'(bank));
           bank_choice[plan][bank][5 + role] = bank_request(wish && !source.halo && (source.bank == 2'(bank)), 1'b1, 4'(role),

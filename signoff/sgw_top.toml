@@ -38,3 +38,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[mutants.keep]]
+module = "sgw_clock_gate"
+reason = "the latch and AND gate form a clock path; simulated as written so that gated registers keep their order against the free clock"

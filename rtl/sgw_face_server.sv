@@ -385,8 +385,12 @@ module sgw_face_server
         3'd4:    activity <= plane_high;
         3'd5:    activity <= plane_low;
         default: begin
-          activity[8*landing_bitmap_bank +: 8]      <= bits_low;
-          activity[8*landing_bitmap_bank + 32 +: 8] <= bits_high;
+          for (int bank = 0; bank < 4; bank++) begin
+            if (landing_bitmap_bank == 2'(bank)) begin
+              activity[8*bank +: 8]      <= bits_low;
+              activity[8*bank + 32 +: 8] <= bits_high;
+            end
+          end
         end
       endcase
     end

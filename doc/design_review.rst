@@ -3,10 +3,11 @@ Ventoux-SGW design review
 =========================
 
 The plan was reviewed before design work started, by working concrete cases through it and
-recomputing its budgets. Every fault below was shown with a failing case and fixed in the plan, and
+recomputing its budgets. Every fault below was shown with a failing case and fixed, and
 the fix is part of the specification. Rows R1 to R11 come from the first review of the plan. Rows C1
 to C5 come from the second review, of the port lists, formats, register map and reset scheme that
-refine it. A later change to the architecture is reviewed the same way and adds rows here.
+refine it. Row B1 is a fault found in the built design and fixed in the RTL. A later change to the
+architecture is reviewed the same way and adds rows here.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ refine it. A later change to the architecture is reviewed the same way and adds 
      - medium
      - FILLS_DONE counts commits and removes, the slice commits before it reports, and a target
        accepted after FILLS_DONE has passed a commit sees that fill.
-     - bench runs *fill_cases* and *axil*
+     - bench runs *fill_cases* and *axil*, which check FILLS_DONE
    * - C2
      - A write of a coordinate that the table already held went into a second way. The bucket then
        held two entries for one block, and a later remove left the stale one mapped.
@@ -132,6 +133,13 @@ refine it. A later change to the architecture is reviewed the same way and adds 
      - medium
      - The shift-mode constraints fix ``scan_mode`` only and leave ``scan_en`` free.
      - shift-mode SDC, timed by sign-off in the shift mode
+   * - B1
+     - The synthesis front end translated a part-select with a variable offset on the left side of
+       a register assignment wrongly. The x-face activity bits were lost in the netlist while RTL
+       simulation was right.
+     - high
+     - The face server writes the activity bytes with constant part-selects.
+     - mutant check of the sign-off command, which runs the bench on the Yosys reading of the RTL
 
 The tests and runs in the last column are where each fix is checked, and their results are recorded
 with the runs.

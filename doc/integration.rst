@@ -162,5 +162,5 @@ Limits of the views
 - The SRAM macros have typical-only Liberty, so every timing figure through them is an estimate
   with a 10% derate.
 - The macros have no GDS. They are black boxes in the GDS, DRC and LVS.
-- The RTL is not frozen. ``FACE_WIDTH`` may move to 64, which would shrink the spine to about
-  70 um, and the outline is set again after the first synthesis.
+- The RTL is not frozen. ``FACE_WIDTH`` is 64, and the outline, including the 90 um spine, is set
+  again from the first synthesis before freeze. The block size and pin positions can still change.

@@ -224,11 +224,7 @@ Registers are 32-bit words at 12-bit byte addresses on ``clk_ctl``.
 - Write data is applied byte by byte under ``s_axil_wstrb``.
 - The write address and write data may arrive in either order.
 - Bits that no field uses read as 0 and ignore writes.
-
-.. settle: address bits [1:0] are taken as ignored, as usual for a 32-bit AXI4-Lite slave.
-   Check against sgw_axil once it exists.
-
-Address bits [1:0] are ignored.
+- Address bits [1:0] are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -279,24 +275,22 @@ Address bits [1:0] are ignored.
      - FILL_DROPS
      - RO
      - 0
-     - fill packets dropped (bad header, short or long)
+     - fill packets dropped (bad header, short or long). A header-only write counts as short.
    * - 0x020
      - FILLS_DONE
      - RO
      - 0
-     - write packets committed plus remove packets completed
+     - write packets committed plus remove packets completed, including removes of an absent block
 
 A target is in flight from its acceptance at ``tgt_*`` until its last window beat is taken.
 
 The five counters are 32 bits wide and wrap. They count in the core domain, adding the number of
 slices that report an event in the same cycle, and are cleared by the core reset only.
 
-.. settle: whether an overflowing write also advances FILLS_DONE is not fixed yet.
-   We count it in BUCKET_OVERFLOWS only. Confirm against sgw_fill and sgw_regs.
-
-Every fill packet advances exactly one of FILLS_DONE, BUCKET_OVERFLOWS and FILL_DROPS, once its
-last beat has been handled. A host can therefore tell that all packets it sent have taken effect
-when the three counters together have advanced by the number of packets.
+Every fill packet advances exactly one of FILLS_DONE, BUCKET_OVERFLOWS and FILL_DROPS, once its last
+beat has been handled. An overflowing write counts only as an overflow. A host can therefore tell
+that all packets it sent have taken effect when the three counters together have advanced by the
+number of packets.
 
 Where requests meet
 ===================
@@ -313,9 +307,10 @@ Fill over a slot that is being read
 -----------------------------------
 
 A write removes the entry that maps its slot before its first row write, and the row writes wait
-until no target or face read of that slot is in flight. A read is in flight from the table lookup
-that returned the slot until its last row has been read from the banks. Reads already in flight
-therefore finish with the old block, and lookups after the removal miss until the commit. Every
+until no target or face read of that slot is in flight. The specification, section *Slot busy*,
+defines when a read holds its slot. Reads already in flight therefore finish with the old block,
+and lookups after the removal miss until the commit. A header-only write leaves its slot unmapped
+as well. Every
 window and every face is built either from the old block, from a miss or from the new block, never
 from a mix. A window stalled by ``win{s}_ready`` holds back a fill of its slot, and the fill stream
 behind it, for as long as it is stalled.
@@ -331,22 +326,20 @@ the coordinate that the slot held before miss as well. BUCKET_OVERFLOWS counts t
 Insert or remove against a lookup of the same bucket
 ----------------------------------------------------
 
-.. settle: the table's same-bucket rule. Written from the arbitration order and the in-flight
-   rule. Update once sgw_table and sgw_fill fix when a lookup marks its slot busy.
-
 The table has a single port, so a lookup and a write of the same bucket are ordered by its
-arbiter. A lookup granted before the write sees the old bucket, and one granted after sees the new
-bucket. Which comes first is free. A lookup that sees an entry before its removal counts as a read
-of that slot in flight from the lookup onward, so a following row write to the slot waits for it.
-A remove that follows the lookup does not disturb the read, which completes with the old block.
+arbiter. A lookup sees the bucket as left by every write performed before it, so a lookup granted
+before the write returns the old entry. Which comes first is free. Such a lookup holds its slot
+busy from the edge after the write at the latest, and the fill checks busy only from the cycle
+after the write, so the row writes to the slot wait for the read. A remove that follows the lookup
+does not disturb the read, which completes with the old block.
 
 Several requests at one face server
 -----------------------------------
 
 The request crossbar arbitrates round-robin among the slices that address one owner, and the face
-server answers in the order the requests reach it. The beats of one face leave together, since a
-response keeps its destination for the whole face. The order among requesters is free. Each
-request is answered with the whole face or with one miss beat.
+server queues up to four requests and answers them in the order they reach it. The beats of one
+face leave back to back, since a response keeps its destination for the whole face. The order
+among requesters is free. Each request is answered with the whole face or with one miss beat.
 
 Responses from several owners at one requester
 ----------------------------------------------
@@ -371,8 +364,10 @@ Fill or target during the table clear
 -------------------------------------
 
 During the 256-cycle table clear after a core reset, ``tgt_ready`` and ``fill_tready`` stay 0, so a
-target or fill beat offered then waits and is taken after the clear. STATUS[0] reads 1 until the
-clear ends. A face request that reaches a face server during the clear is answered with a miss.
+target or fill beat offered then waits and is taken after the clear. Counted from the first edge
+that samples ``rst_n`` high, the readies rise 261 cycles later and the first handshake is at edge
+262. STATUS[0] reads 1 until the clear ends. A face request that reaches a face server during the
+clear is answered with a miss.
 
 Reset during a transfer
 -----------------------
@@ -408,9 +403,9 @@ Each reset alone
   defaults. The enable falls, targets already accepted drain with the background captured at their
   acceptance, and fill packets are still taken. The datapath keeps its state and the counters keep
   counting. Targets are accepted again only after the host sets CTRL.enable.
-- Each reset's minimum length and the state it clears are given in the specification, section
-  *Resets*. After either reset the first access may be offered in the first cycle, and it is taken
-  when the port's ready rises.
+- Each reset's minimum length, its sequence edge by edge and the state it clears are given in the
+  specification, section *Resets*. After either reset the first access may be offered in the first
+  cycle, and it is taken when the port's ready rises.
 
 Slice partition ports
 =====================
@@ -525,7 +520,7 @@ Everything is on ``clk``, and every output is registered at the boundary.
    * - ``stat_fill_done``
      - 1
      - out
-     - pulse per table commit or completed remove, after the table is written
+     - pulse per table commit or completed remove, on the edge of the table write
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 8, 8
      - in, in, out

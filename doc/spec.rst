@@ -204,8 +204,8 @@ Bad packets
 
 - A header with another op, a slot of 12 or more, or a nonzero reserved bit is dropped together
   with the rest of its packet, up to and including the beat with ``fill_tlast``.
-- A write that ends before beat 34 (short) or has no ``fill_tlast`` on beat 34 (long) leaves its
-  slot unmapped. A long packet is dropped up to its ``fill_tlast``.
+- A write that ends before beat 34 (short, including a header-only write) or has no ``fill_tlast``
+  on beat 34 (long) leaves its slot unmapped. A long packet is dropped up to its ``fill_tlast``.
 - A remove without ``fill_tlast`` on beat 0 is dropped up to its ``fill_tlast`` and removes
   nothing.
 - Each of these counts one dropped packet. After a drop the next beat is parsed as a header.
@@ -246,7 +246,8 @@ four voxels from ``x0 = 4*n[0]``. The beat carries 22 voxels of 16 bits, voxel j
 - Every other voxel carries the target's background. This covers inactive voxels, every voxel of a
   face whose block missed in its owner's table, and every in-block voxel of a target that missed in
   its own table. A missing target is treated as a block with no active voxel, and its six faces are
-  fetched as for any other target.
+  fetched as for any other target. Only its own 512 voxels take the background, while its halo
+  voxels follow the miss flag and activity of their own face.
 - The background is the value of the BACKGROUND register when the target was accepted, and it
   stays with the target to its last beat.
 - ``win_tag`` is the target's tag on every beat, and ``win_last`` marks beat 127.
@@ -257,43 +258,126 @@ Units and pipeline
 Slice
 -----
 
-- ``sgw_window`` is the sliding window. It keeps rows y-1, y and y+1 of plane z, row y of planes
-  z-1 and z+1, and one more row register that holds row 0 of plane z+1 (and of the next target
-  during plane 7). With it the plane step needs no back-to-back read of one bank. In each two-cycle
-  row time it reads three rows from three different banks one row time ahead of use, so a read
-  displaced by the face server costs no beat. Halo rows are prefetched into registers once per
-  plane. The window applies the bitmap and the activity bits and ends in a skid buffer on
+- ``sgw_window`` is the sliding window. It holds up to two targets. It keeps rows y-1, y and y+1 of
+  plane z, row y of planes z-1 and z+1, and one more row register that holds row 0 of plane z+1 (and
+  of the next target during plane 7). With it the plane step needs no back-to-back read of one bank.
+  In each two-cycle row time it reads three rows from three different banks one row time ahead of
+  use, so a read displaced by the face server costs no beat. Halo rows are prefetched into registers
+  once per plane. The window applies the bitmap and the activity bits and ends in a skid buffer on
   ``win_*``. It can take the next target during plane 7 of the current one, which keeps the rate at
-  128 cycles per target.
-- ``sgw_face_server`` looks the requested block up in the table. It reads the face's eight rows and
-  the one to four bitmap rows that give its activity word, and returns the face or a miss.
-- ``sgw_requester`` takes targets, looks each up in the table and sends its six face requests for
-  the free half of the halo buffers while the current target runs. It hands the target to the
-  window when all six faces have ended.
+  128 cycles per target. It needs 9 cycles from the hand-off of a target to its first row when the
+  halo read port is idle.
+- ``sgw_face_server`` queues up to four requests and serves them strictly in arrival order. It
+  looks the requested block up in the table, reads the face's eight rows and the one to four bitmap
+  rows that give its activity word, and returns the face or a miss. The beats of one face leave
+  back to back with a constant destination.
+- ``sgw_requester`` takes targets, looks each up in the table and sends the six face requests of a
+  target into a free half of the halo buffers while the target before it runs (see *Halo buffer
+  halves*). It hands the target to the window when all six faces have ended.
 - ``sgw_halo`` registers the incoming responses and writes them into the two halo buffers at
   address ``{half, face[2:0], row[2:0]}``. Buffer 0 holds voxels 0-3 of each face row and buffer 1
-  voxels 4-7. The activity word of face f is kept in both buffers at ``{half, 3'd6, f[2:0]}``.
-- ``sgw_table`` owns the single-port table. Incoming face requests come first, then the slice's own
-  target lookups, then the fill path's read-modify-write. The two-way tag compare finishes in the
-  table's read cycle. After every core reset the table writes all 256 buckets empty, and during
-  these 256 cycles the slice takes no target or fill and answers face requests with a miss.
+  voxels 4-7. The activity words are stored in pairs, one word per buffer, as listed below.
+- ``sgw_table`` owns the single-port table (see *Table access*).
 - ``sgw_fill`` parses packets, writes the rows, gathers the two x-edge columns of each plane and
   commits the table entry after the last row.
-- ``sgw_bank_arb``, one per bank, grants the first row read of each face first, then the window,
-  then the rest of the face, then the fill path. The read data arrives the cycle after the grant.
+- ``sgw_bank_arb`` grants each bank in the order first row of a face, window, other face rows,
+  face bitmap rows, fill writes. The face server reads its bitmap rows on a second request port,
+  always in another bank than its face row. The read data arrives the cycle after the grant.
 - Event pulses (``stat_*``) are counted by the top in the core clock domain, so no one-cycle event
   is lost.
+
+.. list-table:: Activity words in the halo buffers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Address
+     - Buffer 0
+     - Buffer 1
+   * - ``{half, 6, 0}``
+     - face 0
+     - face 1
+   * - ``{half, 6, 1}``
+     - face 2
+     - face 4
+   * - ``{half, 6, 2}``
+     - face 3
+     - face 5
+
+Rows ``{half, 6, 3}`` to ``{half, 6, 7}`` and ``{half, 7, *}`` are unused.
+
+Table access
+------------
+
+The table performs one access per cycle. A clear write comes first, then a face lookup, then a
+target lookup, then a fill read or write. A request granted in cycle c is performed at edge c+1,
+and the hit and slot are registered at edge c+2. If both ways match, way 0 wins, although the fill
+path never creates two matching ways.
+
+- A lookup returns the bucket as left by every write whose RAM edge comes before its own. A lookup
+  granted before a fill's write of the same bucket therefore returns the old entry.
+- The slot of such a lookup counts as busy from the edge after the write at the latest, and the
+  fill samples busy from the cycle after its write onward. No same-bucket lookup has to be held
+  back.
+- After every core reset the table writes all 256 buckets empty. ``tgt_ready`` and ``fill_ready``
+  of the slice first rise 258 cycles after the first edge that samples the slice reset high. Face
+  requests that arrive during the clear are answered with a miss.
+
+Halo buffer halves
+------------------
+
+The two halves of the halo buffers are used in turn. The window releases the faces of a target in
+three steps, and ``win_half_free`` toggles once per step (it resets to 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Step
+     - Faces released
+     - When
+   * - 1
+     - 4 (rows and activity)
+     - the window takes row 7
+   * - 2
+     - 0, 1 and 2
+     - all three plane rows of plane 7 are held
+   * - 3
+     - 3 and 5
+     - the window takes row 63
+
+- The requester counts the toggles. The next target takes a half after step 1 of the target before
+  it, and only once the window has accepted that target.
+- Requests go out in the order 4, 0, 1, 2, 3, 5, and each waits for the release of its face in
+  that half.
+- ``win_done`` frees no half. It drives ``stat_target_done``.
+
+Slot busy
+---------
+
+A slot is busy while a reader may still read it:
+
+- the face server, from its registered table result until its last bitmap read is granted,
+- the requester, from its registered target hit until the next target takes its half,
+- the window, for every target it holds.
+
+The first bank write of a fill waits until its slot is free. The fill removes the old entry before
+it checks busy, because a lookup granted between the check and the remove would otherwise be
+missed.
 
 Top
 ---
 
 - ``sgw_dispatch`` routes each target to its owner slice and captures the background with it at
-  acceptance.
-- ``sgw_fill_dist`` routes fill packets by the owner of the header's coordinate over a pipelined
-  256-bit bus along the spine.
+  acceptance. The slice handshake follows two edges after the port handshake. Targets leave in
+  order, so a busy slice holds back the targets behind it.
+- ``sgw_fill_dist`` routes fill packets by the owner of the header's coordinate over a 256-bit bus
+  of four stages along the spine. A beat reaches slices 0 and 4 two cycles after the port and
+  slices 3 and 7 five cycles after it.
 - ``sgw_req_xbar`` and ``sgw_rsp_xbar`` switch requests and responses between the slices. Each
-  arbitrates round-robin per destination and has one register stage at the center of the spine.
-  A response keeps its destination for its whole face.
+  has one register per source at the center of the spine, followed by the arbitration and the 8:1
+  multiplexer, and takes exactly one cycle when uncontended. Arbitration is round-robin per
+  destination, with source 0 first after reset. A request grant is held while its destination is
+  not ready, and a response grant is held from the first beat of a face to the beat with ``last``.
 - ``sgw_axil`` and ``sgw_regs`` hold the control and status registers in the control domain.
 - SRAMs, clock gates, synchronizers and the divider sit behind the wrappers ``sgw_bank_ram``,
   ``sgw_table_ram``, ``sgw_halo_ram``, ``sgw_clock_gate``, ``sgw_reset_sync`` and ``sgw_clk_div``.
@@ -301,17 +385,18 @@ Top
 Face transfer
 -------------
 
-The face path width is ``FACE_WIDTH`` in ``sgw_pkg``, planned at 128 and allowed to be 64. It is a
-package parameter because a hardened block is instantiated without parameter overrides. A face is
-``FACE_BEATS = 1024 / FACE_WIDTH`` data beats followed by one activity beat.
+The face path width is ``FACE_WIDTH`` in ``sgw_pkg``, set to 64. It is a package parameter because
+a hardened block is instantiated without parameter overrides. A face is ``FACE_BEATS = 1024 /
+FACE_WIDTH`` data beats followed by one activity beat, so 16 data beats and one activity beat.
 
 - A request is ``{src[2:0], half, face[2:0], bucket[7:0], coord[23:0]}``, 39 bits. The coordinate
   and bucket are those of the neighbor block, the face code is that of the target, and src and half
   tell the owner where the response goes.
 - Response metadata is ``{half, face[2:0], kind[1:0], beat[3:0], last}``, 11 bits. The kind is 0
   for data, 1 for activity and 2 for a miss.
-- At 128 bits, data beat r carries face row r. At 64 bits, beat 2r+h carries voxels 4h to 4h+3 of
-  face row r. Voxel i of a 128-bit row sits in bits ``[16i+15:16i]``.
+- Data beat 2r+h carries voxels 4h to 4h+3 of face row r, voxel 4h+k in bits ``[16k+15:16k]``.
+  (At a width of 128, data beat r would carry the whole face row r.)
+- Data beats carry the raw voxel values. The window masks them with the activity word.
 - The activity beat has kind 1, the activity word in bits [63:0] and ``last`` set. A miss is a
   single beat of kind 2 with ``last`` set. The beat field is the data beat index and 0 otherwise.
 
@@ -355,11 +440,14 @@ face server and both crossbar ports idle.
      - response input register
    * - 9
      - requester
-     - halo buffer captures the row
+     - halo buffer captures voxels 0-3 of the first row
+   * - 10
+     - requester
+     - halo buffer captures voxels 4-7, first row complete
 
-At 128 bits that is nine cycles with one to spare. At 64 bits the first row arrives as two beats and
-is complete at edge 10 with no spare, so the first row read of a face never waits for the window.
-This is why it has the highest bank priority.
+The first row is complete at edge 10 with no cycle to spare, so the first row read of a face must
+never wait for the window. This is why it has the highest bank priority. A miss leaves the owner
+as a single beat at edge 5.
 
 Throughput
 ----------
@@ -367,11 +455,13 @@ Throughput
 Each slice must take one target every 128 cycles, which is the 128 window beats of one target.
 
 - A target's six requests go to six different owners and do not contend with each other. They share
-  only the requester's response port, which carries 6 x 9 = 54 beats per target at 128 bits and
-  6 x 17 = 102 at 64 bits, against 128 cycles.
+  only the requester's response port, which carries 6 x 17 = 102 beats per target against 128
+  cycles.
 - On average each face server also answers six faces per 128 cycles, since every slice sends six
   requests per target and the owner hash spreads them evenly. Its response port carries the same
-  54 or 102 beats.
+  102 beats.
+- The three-step release of the halo faces lets the requester fill the next half while the
+  current target still runs, which the rate needs at a 64-bit face path.
 - The window reads three rows per two-cycle row time, 192 rows per target or 48 per bank. A face
   takes 9 to 12 bank reads (eight rows and one to four bitmap rows), so six faces add at most 72.
   Each bank is busy in about half of its cycles before fill traffic.
@@ -422,18 +512,64 @@ Core reset
 ``rst_n`` becomes ``core_rst_n`` after the synchronizer, then passes one pipeline register per slice
 branch and is registered once or twice more inside the slice. Every core register with a reset
 clears on a single edge. Because the pin is sampled without relation to ``clk``, a pin held low for
-8 cycles is seen low on at least seven edges, well over the one that is needed. The table clear
-starts after release.
+8 cycles is seen low on at least seven edges, well over the one that is needed. Edges are counted
+from E0, the first ``clk`` edge that samples ``rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - E1
+     - ``core_rst_n`` low
+   * - E2
+     - branch registers low. ``tgt_ready`` and ``fill_tready`` are 0 from the next cycle, so a
+       transfer at E2 is the last one taken, and it is discarded.
+   * - E4
+     - slices cleared
+
+The table clear starts when the slice samples its reset high, three edges after the first edge
+that samples ``rst_n`` high at the pin.
 
 Control reset
 ~~~~~~~~~~~~~
 
-``ctl_rst_n`` becomes ``ctl_rst_sync`` after the synchronizer. A copy delayed by four ``clk`` cycles
-stops the divider, so the control clock still gives two edges after ``ctl_rst_sync`` is asserted.
-The control registers take their reset from a two-stage pipeline on ``clk_ctl`` fed from
-``ctl_rst_sync``. These two edges load it, and after the divider restarts the registers stay in
-reset for two more ``clk_ctl`` edges. The chain needs about six ``clk`` cycles of low time, and we
-require 16 (eight ``clk_ctl`` periods) for margin.
+``ctl_rst_n`` becomes ``ctl_rst_sync`` after the synchronizer. The control registers take their
+reset from a two-stage pipeline on ``clk_ctl`` fed from ``ctl_rst_sync``, and a copy of
+``ctl_rst_sync`` delayed by four ``clk`` cycles stops and restarts the divider. Edges are counted
+from C0, the first ``clk`` edge that samples ``ctl_rst_n`` low, and from D0, the first that samples
+it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - C1
+     - ``ctl_rst_sync`` asserted
+   * - first ``clk_ctl`` edge after C1
+     - first pipeline stage low. From then the AXI4-Lite readies and valids are 0, and the core
+       sees the enable and the background at 0.
+   * - C5
+     - divider stops, but only once both pipeline stages are low
+   * - D1
+     - ``ctl_rst_sync`` released
+   * - D5
+     - delayed copy released, divider restarts
+   * - D6 to D7
+     - ``ctl_phase`` high
+   * - D7
+     - first ``clk_ctl`` edge, registers reset
+   * - D9
+     - second ``clk_ctl`` edge, registers reset. The readies are 1 after it.
+   * - D11
+     - first AXI4-Lite handshake
+
+The divider restarts in either phase, so the phase of ``clk_ctl`` may differ across a control
+reset. The assertion needs about six ``clk`` cycles of low time, and we require 16 (eight
+``clk_ctl`` periods) for margin.
 
 Modes
 -----
@@ -557,14 +693,14 @@ Slice outline
 Spine
 -----
 
-- At ``FACE_WIDTH`` 128 the center cut carries 1,120 response, 360 request, 270 fill and 110
-  target and control signals, 1,860 in all.
+- The spine was sized for a 128-bit face path, where the center cut carries 1,120 response, 360
+  request, 270 fill and 110 target and control signals, 1,860 in all.
 - M4 and M6 together offer 25 usable tracks per um of spine height. The signals fill 74 um of
   tracks, and 93 um would keep them at 80%. We plan 90 um, where they use 83% of the tracks. A
   trial global route of the top, with the crossbars placed, confirms the height before the outline
   is frozen.
-- At ``FACE_WIDTH`` 64 the demand falls to about 1,350 signals, and the spine can shrink to about
-  70 um.
+- With ``FACE_WIDTH`` at 64 the response signals fall to 608 and the cut to about 1,350 signals,
+  so the spine could shrink to about 70 um. It stays at 90 um until the outline is set again.
 
 Die
 ---
@@ -576,28 +712,36 @@ Die
 Outline after first synthesis
 -----------------------------
 
-We set the outline again from the cell area of the first synthesis of the full design. The table
-below takes those figures when they exist.
+The first synthesis (Yosys, LVT and RVT cells at SS, before scan insertion) was run at both face
+path widths. ``sgw_top`` was synthesized with the slices as black boxes. Logic cells exclude
+buffers and ties.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 14 17 17 18 18
 
-   * - Item
-     - Plan
-     - First synthesis
-   * - cell area per slice before the tree (um2)
-     - 2,956
-     - not yet run
-   * - slice (um)
-     - 184 x 106
-     - not yet run
-   * - spine (um)
-     - 90
-     - not yet run
-   * - die (um)
-     - 786 x 314
-     - not yet run
+   * - Level
+     - Planned cells
+     - Cells at 128
+     - Logic cells at 128
+     - Cells at 64
+     - Logic cells at 64
+   * - ``sgw_slice``
+     - 21,000
+     - 33,002
+     - 30,056
+     - 33,104
+     - 30,125
+   * - ``sgw_top``
+     - 17,000
+     - 27,081
+     - 24,901
+     - 21,916
+     - 20,282
+
+- ``FACE_WIDTH`` is set to 64 because it comes nearest to the plan. The slice logic stays about
+  43% above its estimate at either width, and the top logic about 19% above at 64.
+- The cell area and the outline above are set again from these netlists before the RTL freeze.
 
 Clock plan
 ==========
@@ -702,6 +846,6 @@ A kit-tightening script applies the long-life set-up to the installed ASAP7 kit 
 RTL freeze
 ==========
 
-The RTL is not yet frozen. ``FACE_WIDTH`` may still move from 128 to 64, and the outline figures
-above will be replaced by those of the first synthesis. The outline joins the locked sign-off
-targets at freeze.
+The RTL is not yet frozen. ``FACE_WIDTH`` is settled at 64, and the outline figures above will be
+replaced by those derived from the first synthesis. The outline joins the locked sign-off targets at
+freeze.

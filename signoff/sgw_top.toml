@@ -27,11 +27,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The slice's abstract and timing views join this entry once the slice is routed and its views are written
+# at the slow, typical and fast corners. Until then the early run judges the top with the slice's RTL ports.
 [[macro]]
 name = "sgw_slice"
-lef = "build/slice/views/sgw_slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/slice/views/sgw_slice_ss.lib", fast = "build/slice/views/sgw_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -42,3 +42,35 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[mutants.keep]]
 module = "sgw_clock_gate"
 reason = "the latch and AND gate form a clock path; simulated as written so that gated registers keep their order against the free clock"
+
+# PORT BUDGETS OUTSIDE THE LOCKED ONES
+# Shift mode keeps the functional budgets at its 10 ns period, and scan ports get half of it.
+[[timing.port]]
+name = ["tgt_*", "fill_*", "ctl_phase"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["win*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -795,8 +795,14 @@ module sgw_tb;
   logic [69:0] axil_outputs_before;
   logic [69:0] axil_outputs_now;
   logic        axil_outputs_held;
+  longint      ctl_first_stage_edge = NEVER;
 
   always @(posedge clk) begin
+    if (cycle == ctl_fall_edge)
+      ctl_first_stage_edge = NEVER;
+    if (cycle > ctl_fall_edge + 1 && ctl_first_stage_edge == NEVER && ctl_phase)
+      ctl_first_stage_edge = cycle;
+
     if (checking) begin
       if (core_accept_blocked(cycle) && fill_tvalid && fill_tready)
         fail("fill beat accepted while the core is in reset or clearing its tables");
@@ -810,6 +816,12 @@ module sgw_tb;
         if (s_axil_bvalid || s_axil_rvalid)
           fail("AXI4-Lite response valid while the control domain is in reset");
       end
+
+      // The readies fall on the first clk_ctl edge after the synchronizer output,
+      // not on the second, so this window has no grace.
+      if (cycle > ctl_first_stage_edge && cycle < ctl_release_edge + 2
+          && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite ready or valid high after the first control clock edge of a control reset");
 
       // control clock phase at the boundary
       if (!ctl_disturbed(cycle) && !ctl_disturbed(cycle - 1) && ctl_phase == phase_before)
@@ -1408,6 +1420,47 @@ module sgw_tb;
     check_counters();
   endtask
 
+  // FACE CODE SWEEP
+  // Targets x = 1 to 8 on one row have the eight owners, so every face code is asked of
+  // every owner slice. Every neighbor is present and partly active, so a face served
+  // from the wrong side of its block or with another face's activity word shows.
+  task automatic face_code_sweep(input int y0, input int z0, input int slot_base);
+    int          next_slot [SLICES];
+    logic [23:0] blocks [$];
+    int          owner;
+
+    /*verilator unroll_disable*/
+    for (int x = 0; x < 10; x++) begin
+      blocks.push_back(block_at(x, y0, z0));
+      if (x >= 1 && x <= 8) begin
+        blocks.push_back(block_at(x, y0 - 1, z0));
+        blocks.push_back(block_at(x, y0 + 1, z0));
+        blocks.push_back(block_at(x, y0, z0 - 1));
+        blocks.push_back(block_at(x, y0, z0 + 1));
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++)
+      next_slot[s] = slot_base;
+    foreach (blocks[i]) begin
+      owner = owner_of(blocks[i]);
+      queue_packet(fill_header(OP_WRITE, next_slot[owner], blocks[i]), 35 + $urandom_range(50), 35);
+      next_slot[owner]++;
+    end
+    fill_barrier();
+
+    for (int round = 0; round < 8; round++) begin
+      ready_percent = 100 - 10 * round;
+      target_gap_percent = 40 - 5 * round;
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++)
+        for (int x = 1; x <= 8; x++)
+          queue_target(block_at(x, y0, z0));
+      wait_drained(40000);
+    end
+    ready_percent = 100;
+    target_gap_percent = 0;
+  endtask
+
   // RUN: MISSES
   task automatic run_misses();
     int next_slot [SLICES];
@@ -1444,6 +1497,9 @@ module sgw_tb;
     queue_target(block_at(0, 50, 50));
     queue_target(block_at(128, 128, 128));
     queue_target(block_at(129, 128, 128));
+    check_counters();
+
+    face_code_sweep(101, 101, 4);
     check_counters();
   endtask
 
@@ -1550,6 +1606,40 @@ module sgw_tb;
       check_counters();
     end
 
+    // live slots hit right after another packet of the same slice, in every slice
+    /*verilator unroll_disable*/
+    for (int x = 0; x < SLICES; x++) begin
+      queue_write(block_at(x, 40, 40), 9);
+      queue_write(block_at(x + 8, 40, 40), 10);
+    end
+    fill_barrier();
+
+    // A remove that directly follows a commit to another bucket must look up its own bucket.
+    /*verilator unroll_disable*/
+    for (int x = 0; x < SLICES; x++) begin
+      queue_write(block_at(x + 16, 40, 40), 11);
+      queue_remove(block_at(x, 40, 40));
+    end
+    fill_barrier();
+    /*verilator unroll_disable*/
+    for (int x = 0; x < SLICES; x++)
+      for (int block = 0; block < 3; block++)
+        queue_target(block_at(x + 8 * block, 40, 40));
+    check_counters();
+
+    // header-only and two-beat writes to live slots, each followed at once by a full write
+    /*verilator unroll_disable*/
+    for (int x = 0; x < SLICES; x++) begin
+      queue_packet(fill_header(OP_WRITE, 10, block_at(x + 8, 40, 40)), 50, 1);
+      queue_write(block_at(x, 40, 40), 10);
+      queue_packet(fill_header(OP_WRITE, 11, block_at(x + 16, 40, 40)), 50, 2);
+      queue_write(block_at(x + 24, 40, 40), 9);
+    end
+    fill_barrier();
+    /*verilator unroll_disable*/
+    for (int x = 0; x < SLICES; x++)
+      for (int block = 0; block < 4; block++)
+        queue_target(block_at(x + 8 * block, 40, 40));
     check_counters();
   endtask
 

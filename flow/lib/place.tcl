@@ -1,0 +1,124 @@
+set stage_input 2_floorplan.odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOPS
+# Each plain flop is rebuilt as its scan twin under the same name, at the same place. odb cannot swap masters
+# with different pin lists, so the new instance takes over the nets and the old one is removed.
+set enable_term [$block findBTerm $scan_enable_port]
+set enable_net [$enable_term getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $scan_enable_port]
+    $enable_term connect $enable_net
+}
+
+array set twin $scan_swap
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> function flavor]} {
+        continue
+    }
+    if {![info exists twin($function)] || [$inst getName] in $scan_exempt} {
+        continue
+    }
+    set name [$inst getName]
+    set scan_inst [odb::dbInst_create $block [$db findMaster $twin($function)_$flavor] ${name}_scan]
+    foreach pin {D CLK QN} {
+        [$scan_inst findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    odb::dbInst_destroy $inst
+    $scan_inst rename $name
+    incr swapped
+}
+puts "scan flops: $swapped swapped"
+
+# Clock gates open on the scan enable, so every register shifts.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set term [$inst findITerm SE]
+        $term disconnect
+        $term connect $enable_net
+    }
+}
+global_connect
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# The placed scan flops are cut by x into equal strips, one chain each, west to east as the scan ports
+# stand on the spine edge. A chain runs up the west half of its strip and down the east half, so that it
+# starts and ends near its own ports. SDFH has only QN, so every flop inverts the shifted data.
+# A level without scan ports of its own (scan_in_port unset) stitches its chains elsewhere.
+if {[info exists scan_in_port]} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $x $y $inst]
+        }
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set chain_length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set order [concat [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+        set input [$block findBTerm ${scan_in_port}\[$chain\]]
+        set previous [$input getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block ${scan_in_port}\[$chain\]]
+            $input connect $previous
+        }
+        foreach entry $order {
+            set inst [lindex $entry 2]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan_out]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        set output [$block findBTerm ${scan_out_port}\[$chain\]]
+        $output disconnect
+        $output connect $previous
+    }
+    puts "scan chains: $scan_chains of up to $chain_length flops"
+}
+
+# PORT BUFFERS AND REPAIR
+# The functional constraints hold the scan enable by case analysis, and repair passes over a constant
+# net. It is released for the repair, so that the enable tree also meets the slew limit.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+read_sdc $sdc_files(func)
+repair_tie_fanout -separation 1.0 [join $tie_low /]
+repair_tie_fanout -separation 1.0 [join $tie_high /]
+
+# LEGALIZATION
+detailed_placement
+
+# SETUP REPAIR
+# Setup repair can leave a few nets over the slew limit, so the electrical repair runs once more.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 10
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage place
+
+write_db $results/3_place.odb

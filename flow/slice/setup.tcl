@@ -1,0 +1,148 @@
+# DESIGN
+set design sgw_slice
+set level slice
+set project [file normalize [file join [file dirname [info script]] .. ..]]
+set results $project/build/slice
+set reports $results/reports
+set scripts $project/flow/slice
+set kit $project/build/kit
+set threads 4
+
+set rtl_files {}
+foreach name {sgw_pkg sgw_skid sgw_bank_ram sgw_table_ram sgw_halo_ram sgw_bank_arb sgw_table sgw_face_server_queue
+        sgw_face_server sgw_requester sgw_halo sgw_window sgw_fill sgw_slice} {
+    lappend rtl_files $project/rtl/$name.sv
+}
+
+# The latch model of sgw_clock_gate is for simulation. Synthesis reads the kit's integrated clock gate instead.
+set synth_replacements [list $project/flow/lib/sgw_clock_gate_asap7.v]
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.27
+
+set flavors {L R SL}
+array set flavor_name {L LVT R RVT SL SLVT}
+set cell_lefs {}
+foreach flavor $flavors {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+set corners {slow fast}
+array set corner_tag {slow SS fast FF}
+foreach corner $corners {
+    set kit_libs($corner) {}
+    foreach flavor $flavors {
+        set vt $flavor_name($flavor)
+        set tag $corner_tag($corner)
+        foreach library [list AO_${vt}_${tag}_nldm_211120 OA_${vt}_${tag}_nldm_211120 SIMPLE_${vt}_${tag}_nldm_211120 \
+                INVBUF_${vt}_${tag}_nldm_220122 SEQ_${vt}_${tag}_nldm_220123] {
+            lappend kit_libs($corner) $kit/lib/asap7sc7p5t_$library.lib
+        }
+    }
+}
+
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_lefs $platform/lef/$macro.lef
+    lappend macro_libs $kit/lib/$macro.lib
+}
+
+# SLVT is kept for the clock tree, which frees it again for its own buffers.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# SYNTHESIS
+# Logic maps to LVT and RVT, the flops to LVT.
+set synth_flavors {LVT RVT}
+set synth_flop_flavor LVT
+set synth_delay_ps 1000
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.898
+set flop_cells {DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L}
+
+# FLOORPLAN
+# The outline comes from a full synthesis of the slice and its first placement. Utilization counts
+# standard cells, taps and macros over the core.
+#   macros: 4 x 16.72 x 84.0 + 16.72 x 42.0 + 2 x 8.36 x 33.6                  6,882 um2
+#   cells at synthesis: 33,373 cells, 6,366 flops                              4,401 um2
+#   less ABC's fanout buffers, removed at the floorplan                         -220 um2
+#   scan flops, 6,366 x 0.073 um2                                               +464 um2
+#   taps, port buffers, scan enable tree and repair at placement                +743 um2
+#   placed cells                                                               5,388 um2
+#   core at 53%: (6,882 + 5,388) / 0.53                                       23,150 um2
+# The slice keeps w = 1.25 h + 51, so that four slices across and two rows with the 90 um spine, 10 um
+# channels and margins give the 2.5:1 block. Height is a whole number of rows, and width a multiple of
+# 0.432 um (site and M5 pitch), so that the top can place every copy on its grid. With a 1.08 um core
+# inset this is 199.584 x 118.8 um, a core of 23,028 um2.
+set die_width 199.584
+set die_height 118.8
+set core_inset 1.08
+set utilization_target 53
+
+# Macro halos are cut out of the rows, wider at the sides by a strip for pin access.
+set macro_halo 1.08
+set pin_access_keepout 1.08
+set bank_channel 15.12
+set pin_layer M5
+set pin_length 0.4
+
+# POWER GRID
+set rail_width 0.018
+set grid_pin_layers {M6}
+set core_straps {
+    {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+    {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set core_connects {
+    {-layers {M1 M2}}
+    {-layers {M2 M5}}
+    {-layers {M5 M6}}
+}
+set macro_grid_halo {1.08 1.08 1.08 1.08}
+set macro_straps {
+    {layer M5 width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+}
+set macro_connects {
+    {-layers {M4 M5}}
+    {-layers {M5 M6}}
+}
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exempt {}
+
+# CLOCK TREE
+set clock_port clk
+# SLVT buffers and gates keep the tree inside its 230 ps share of the insertion delay at SS with the
+# derate. They are a few hundred cells, far below the 25% ceiling.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_sram_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_layer_rules $kit/clock_layers_slice.tcl
+set insertion_budget_ps 230
+
+# VIEWS
+set view_corners {slow fast}
+
+# ROUTING
+set signal_layers M2-M6
+set max_signal_layer M6
+
+# SIGN-OFF CONSTRAINTS
+set sdc_modes {func shift}
+set sdc_files(func) $scripts/func.sdc
+set sdc_files(shift) $scripts/shift.sdc

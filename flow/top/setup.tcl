@@ -1,0 +1,148 @@
+# DESIGN
+set design sgw_top
+set level top
+set project [file normalize [file join [file dirname [info script]] .. ..]]
+set results $project/build/top
+set reports $results/reports
+set scripts $project/flow/top
+set kit $project/build/kit
+set threads 4
+
+set rtl_files {}
+foreach name {sgw_pkg sgw_clock_gate sgw_reset_sync sgw_clk_div sgw_top_skid sgw_top_arbiter sgw_dispatch
+        sgw_fill_dist sgw_req_xbar sgw_rsp_xbar sgw_event_counters sgw_regs sgw_axil sgw_top} {
+    lappend rtl_files $project/rtl/$name.sv
+}
+
+# The latch model of sgw_clock_gate is for simulation. Synthesis reads the kit's integrated clock gate instead.
+set synth_replacements [list $project/flow/lib/sgw_clock_gate_asap7.v]
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.27
+
+set flavors {L R SL}
+array set flavor_name {L LVT R RVT SL SLVT}
+set cell_lefs {}
+foreach flavor $flavors {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+set corners {slow fast}
+array set corner_tag {slow SS fast FF}
+foreach corner $corners {
+    set kit_libs($corner) {}
+    foreach flavor $flavors {
+        set vt $flavor_name($flavor)
+        set tag $corner_tag($corner)
+        foreach library [list AO_${vt}_${tag}_nldm_211120 OA_${vt}_${tag}_nldm_211120 SIMPLE_${vt}_${tag}_nldm_211120 \
+                INVBUF_${vt}_${tag}_nldm_220122 SEQ_${vt}_${tag}_nldm_220123] {
+            lappend kit_libs($corner) $kit/lib/asap7sc7p5t_$library.lib
+        }
+    }
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# SLICE VIEWS
+# The slice flow writes its abstract and timing views under build/slice/views. Until it has, the top runs
+# on a stand-in of the planned 184 x 106 um outline, written by slice_placeholder.py.
+set macros {sgw_slice}
+set slice_views $project/build/slice/views
+set slice_lef $slice_views/sgw_slice.lef
+set slice_libs(slow) $slice_views/sgw_slice_ss.lib
+set slice_libs(fast) $slice_views/sgw_slice_ff.lib
+if {![file exists $slice_lef] || ![file exists $slice_libs(slow)] || ![file exists $slice_libs(fast)]} {
+    set slice_lef $results/placeholder/sgw_slice.lef
+    set slice_libs(slow) $results/placeholder/sgw_slice.lib
+    set slice_libs(fast) $results/placeholder/sgw_slice.lib
+}
+# The stage scripts read one list of macro views at every corner, so the fast corner also sees the slice's
+# slow view, and hold at the slice pins is judged on it until they take a view per corner.
+set macro_lefs [list $slice_lef]
+set macro_libs [list $slice_libs(slow)]
+
+# SYNTHESIS
+# Spine logic maps to LVT and RVT, the flops to LVT. SLVT is left to repair and the clock trunk.
+set synth_flavors {LVT RVT}
+set synth_flop_flavor LVT
+set synth_delay_ps 1000
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.898
+
+# FLOORPLAN
+# Four slices and three channels across, two slice rows and the spine down. Margins and channels in um.
+set channel 10.0
+set margin_x 10.0
+set margin_y 6.0
+set spine 90.0
+set core_inset 1.08
+set slice_halo 0.54
+set macro_grid 0.432
+
+# POWER GRID
+# M1-M2 rails with M5 and M6 straps feed the spine's cells. M7 straps cross the whole die and drop onto the
+# slices' M6 strap pins. The M8 and M9 mesh is added by the floorplan, since it follows the bump grid.
+# The cut pitches keep the V6, V7 and V8 arrays within the deck's spacing, which pdngen's defaults break.
+set rail_width 0.018
+set grid_pin_layers {M9}
+set core_straps {
+    {layer M5 width 0.12 spacing 0.072 pitch 10.8 offset 1.0}
+    {layer M6 width 0.288 spacing 0.096 pitch 21.6 offset 2.0}
+    {layer M7 width 0.544 spacing 0.48 pitch 10.8 offset 3.0}
+}
+set core_connects {
+    {-layers {M1 M2}}
+    {-layers {M2 M5}}
+    {-layers {M5 M6}}
+    {-layers {M6 M7} -cut_pitch 0.078}
+    {-layers {M7 M8} -cut_pitch 0.078}
+    {-layers {M8 M9} -cut_pitch 0.114}
+}
+set macro_grid_halo {0.54 0.54 0.54 0.54}
+set macro_straps {}
+set macro_connects {
+    {-layers {M6 M7} -cut_pitch 0.078}
+}
+
+# Bumps stand on a 50 um grid under 16 um pads. M8 and M9 straps come in VDD-VSS pairs, a pair every
+# 12.5 um, so that every fourth pair lies under a row or column of pads.
+set bump_pitch 50.0
+set pad_size 16.0
+set mesh_pair_pitch 12.5
+set mesh_width 1.6
+set mesh_gap 2.4
+
+# PLACEMENT
+set place_density 0.55
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exempt {}
+
+# CLOCK TREE
+# The trunk uses SLVT buffers on double-width M6-M7 wire. The slices' registers sit 230 ps behind their
+# clock pins until the slice flow reports its own tree.
+set clock_port clk
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_layers {M6 M7}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_layer_rules $kit/clock_layers_top.tcl
+set slice_insertion_ps 230
+set trunk_budget_ps 340
+set control_budget_ps 714
+
+# ROUTING
+set signal_layers M2-M7
+set max_signal_layer M7
+
+# SIGN-OFF CONSTRAINTS
+set sdc_modes {func shift}
+set sdc_files(func) $scripts/func.sdc
+set sdc_files(shift) $scripts/shift.sdc

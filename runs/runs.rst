@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at the slow corner (SS, 0.63 V, 100 C) with the
+long-life derates on ``clk``, from placement parasitics unless the stage says otherwise. Figures that pass
+through the SRAM macros rest on their typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R1
+     - both
+     - synthesis at FACE_WIDTH 128 and 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 4,450 um2 cells, top 3,943 / 3,191 um2
+     - :doc:`r1_first_synthesis`
+   * - R2
+     - slice
+     - placement (FACE_WIDTH 128, first RTL)
+     - -247.6
+     - -32,027
+     - not run
+     - not run
+     - not run
+     - 55.6% of 21,947 um2
+     - :doc:`r2_slice_placement`
+   * - R3
+     - slice
+     - placement (FACE_WIDTH 64)
+     - +7.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53.2% of 23,028 um2
+     - :doc:`r2_slice_placement`
+   * - R4
+     - slice
+     - trial clock tree
+     - -47.7
+     - -2,513
+     - not repaired
+     - not run
+     - not run
+     - 54.0%
+     - :doc:`r4_clock_trials`
+   * - R5
+     - top
+     - placement with slice views (FACE_WIDTH 64)
+     - -52.6
+     - -71.5
+     - not run
+     - not run
+     - not run
+     - 67.8% of the top's rows
+     - :doc:`r5_top_placement`
+   * - R6
+     - top
+     - trial global route of the spine
+     - -114.5
+     - n/a
+     - not run
+     - 0
+     - not run
+     - 1,563 nets at the center cut
+     - :doc:`r5_top_placement`
+   * - R7
+     - top
+     - trial clock trunk
+     - -167.5
+     - -14,100
+     - -344.6 (not repaired)
+     - n/a
+     - not run
+     - n/a
+     - :doc:`r4_clock_trials`
+   * - R8
+     - top
+     - sign-off function checks on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r8_function`

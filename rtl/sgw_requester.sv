@@ -1,4 +1,4 @@
-// Target intake, face request issue and hand-off of complete targets to the window.
+// Target intake, face requests and hand-off of complete targets to the window.
 module sgw_requester
   import sgw_pkg::*;
 (
@@ -262,7 +262,7 @@ module sgw_requester
   assign tq_half       = offer_half;
   assign tq_face_miss  = half_face_miss[offer_half];
 
-  // FACE REQUEST ISSUE
+  // FACE REQUESTS OUT
   // Faces go out in the order the window releases them: 4, 0, 1, 2, 3, 5.
   function automatic logic [2:0] face_after(input logic [2:0] face);
     case (face)

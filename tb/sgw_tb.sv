@@ -1020,7 +1020,7 @@ module sgw_tb;
     end
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   // The sequence resumes only on falling edges. Verilator lets a process that resumes
   // on a rising edge race the design, so every drive and sample on a rising edge is
   // done in a clocked block with nonblocking assignments.

@@ -51,12 +51,12 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
    * - R4
      - slice
      - trial clock tree
-     - -47.7
-     - -2,513
-     - not repaired
+     - -27.0
+     - -2,947
+     - -31.9 at FF, not repaired
      - not run
      - not run
-     - 54.0%
+     - 53.9%
      - :doc:`r4_clock_trials`
    * - R5
      - top

@@ -37,9 +37,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped swapped"
 
-# Clock gates open on the scan enable, so every register shifts.
+# Clock gates open on the scan enable, so every register shifts. A gate listed in scan_exempt keeps its own
+# test enable (the clock divider's gate opens on scan_mode).
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $scan_exempt} {
         set term [$inst findITerm SE]
         $term disconnect
         $term connect $enable_net

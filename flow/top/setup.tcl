@@ -124,7 +124,7 @@ set place_density 0.55
 set scan_chains 16
 set scan_enable_port scan_en
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exempt {}
+set scan_exempt {u_clk_div.u_gate.u_icg}
 
 # CLOCK TREE
 # The trunk uses SLVT buffers on double-width M6-M7 wire. The slices' registers sit 230 ps behind their

@@ -27,7 +27,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - n/a
      - n/a
      - slice 4,450 um2 cells, top 3,943 / 3,191 um2
-     - :doc:`r1_first_synthesis`
+     - ``r1_first_synthesis.rst``
    * - R2
      - slice
      - placement (FACE_WIDTH 128, first RTL)
@@ -37,7 +37,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - not run
      - 55.6% of 21,947 um2
-     - :doc:`r2_slice_placement`
+     - ``r2_slice_placement.rst``
    * - R3
      - slice
      - placement (FACE_WIDTH 64)
@@ -47,7 +47,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - not run
      - 53.2% of 23,028 um2
-     - :doc:`r2_slice_placement`
+     - ``r2_slice_placement.rst``
    * - R4
      - slice
      - trial clock tree
@@ -57,7 +57,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - not run
      - 53.9%
-     - :doc:`r4_clock_trials`
+     - ``r4_clock_trials.rst``
    * - R5
      - top
      - placement with slice views (FACE_WIDTH 64)
@@ -67,7 +67,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - not run
      - 67.8% of the top's rows
-     - :doc:`r5_top_placement`
+     - ``r5_top_placement.rst``
    * - R6
      - top
      - trial global route of the spine
@@ -77,7 +77,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0
      - not run
      - 1,563 nets at the center cut
-     - :doc:`r5_top_placement`
+     - ``r5_top_placement.rst``
    * - R7
      - top
      - trial clock trunk
@@ -87,7 +87,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - n/a
      - not run
      - n/a
-     - :doc:`r4_clock_trials`
+     - ``r4_clock_trials.rst``
    * - R8
      - top
      - sign-off function checks on the RTL
@@ -97,4 +97,4 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - n/a
      - n/a
      - n/a
-     - :doc:`r8_function`
+     - ``r8_function.rst``

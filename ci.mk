@@ -16,10 +16,10 @@ model:
 	$(MAKE) -C model/murphi model
 
 signoff-function-top:
-	signoff run signoff/sgw_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CI_CORES) --out build/signoff/ci_top
+	signoff run signoff/sgw_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out build/signoff/ci_top
 
 signoff-function-slice: signoff-function-top
-	signoff run signoff/sgw_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CI_CORES) --out build/signoff/ci_slice
+	signoff run signoff/sgw_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out build/signoff/ci_slice
 
 early-slice: check-slice
 	signoff run signoff/sgw_slice.toml --early $(SLICE_BUILD)/3_place.odb --out build/signoff/early_slice

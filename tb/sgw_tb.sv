@@ -688,6 +688,7 @@ module sgw_tb;
 
   // WINDOW READY
   int   ready_percent;
+  int   ready_gap_period;   // ready falls in every cycle that this divides, 0 for never
   logic ready_hold [SLICES];
 
   always @(posedge clk)
@@ -695,7 +696,8 @@ module sgw_tb;
       if (churn)
         win_ready[s] <= 1'(($urandom_range(1)));
       else
-        win_ready[s] <= !ready_hold[s] && $urandom_range(99) < ready_percent;
+        win_ready[s] <= !ready_hold[s] && $urandom_range(99) < ready_percent
+                        && !(ready_gap_period > 0 && cycle % ready_gap_period == 0);
 
   // WINDOW MONITOR
   logic         stall_pending [SLICES];
@@ -788,6 +790,24 @@ module sgw_tb;
       for (int s = 0; s < SLICES; s++)
         stall_pending[s] = 1'b0;
     end
+  end
+
+  // TARGET LATENCY MONITOR
+  longint target_accept_edge;
+  longint first_beat_edge [SLICES];
+  logic   window_open     [SLICES];   // a target of the slice has sent some but not all of its beats
+
+  always @(posedge clk) begin
+    if (tgt_valid && tgt_ready)
+      target_accept_edge = cycle;
+    for (int s = 0; s < SLICES; s++)
+      if (!rst_n) begin
+        window_open[s] = 1'b0;
+      end else if (win_valid[s] && win_ready[s]) begin
+        if (!window_open[s])
+          first_beat_edge[s] = cycle;
+        window_open[s] = !win_last[s];
+      end
   end
 
   // PORT MONITOR DURING RESETS
@@ -1461,6 +1481,60 @@ module sgw_tb;
     target_gap_percent = 0;
   endtask
 
+  // ISOLATED TARGET LATENCY
+  // Every stage from the target port to the window port takes a fixed number of cycles
+  // that does not depend on the slice number, so a target alone in the block must take
+  // exactly as long in every slice. Targets x = 1 to 8 of one row cover the eight slices.
+  task automatic isolated_latency(input int y0, input int z0);
+    longint      latency [SLICES];
+    logic [23:0] coord;
+    int          slice;
+    string       text;
+
+    ready_percent = 100;
+    target_gap_percent = 0;
+    text = "";
+    for (int x = 1; x <= 8; x++) begin
+      coord = block_at(x, y0, z0);
+      slice = owner_of(coord);
+      queue_target(coord);
+      wait_drained();
+      latency[slice] = first_beat_edge[slice] - target_accept_edge;
+      wait_cycles(40);
+    end
+    for (int s = 0; s < SLICES; s++)
+      text = {text, $sformatf(" %0d", latency[s])};
+    $display("cycle %0d: latency of a lone target at y %0d z %0d, slices 0 to 7:%s", cycle, y0, z0, text);
+    for (int s = 1; s < SLICES; s++)
+      if (latency[s] != latency[0])
+        fail($sformatf("a lone target at y %0d z %0d takes %0d cycles to its first beat in slice %0d and %0d in slice 0",
+                       y0, z0, latency[s], s, latency[0]));
+  endtask
+
+  // LATE SECOND TARGET
+  // Each slice gets a target and then the same target again after a swept delay, while the
+  // window ports stall one cycle in every few. The second target then reaches the window
+  // at every point of the first one's last rows and stalls. The blocks lie on one row, so
+  // most faces miss and arrive quickly. Every +x neighbor is present and its rows differ
+  // from plane to plane, so a plane row of the wrong plane or target shows at x = 8.
+  task automatic late_target_sweep(input int y0, input int z0, input int period,
+                                   input int first_delay, input int last_delay);
+    ready_percent = 100;
+    ready_gap_period = period;
+    target_gap_percent = 0;
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      for (int x = 0; x < SLICES; x++)
+        queue_target(block_at(x, y0, z0));
+      while (target_queue.size() > 0 || tgt_valid)
+        @(negedge clk);
+      wait_cycles(delay);
+      for (int x = 0; x < SLICES; x++)
+        queue_target(block_at(x, y0, z0));
+      wait_drained();
+    end
+    ready_gap_period = 0;
+  endtask
+
   // RUN: MISSES
   task automatic run_misses();
     int next_slot [SLICES];
@@ -1500,6 +1574,16 @@ module sgw_tb;
     check_counters();
 
     face_code_sweep(101, 101, 4);
+    check_counters();
+
+    isolated_latency(101, 101);
+    isolated_latency(128, 128);
+
+    for (int x = 1; x <= 8; x++)
+      queue_packet(fill_header(OP_WRITE, 11, block_at(x, 60, 60)), 70, 35);
+    fill_barrier();
+    late_target_sweep(60, 60, 5, 144, 156);
+    late_target_sweep(60, 60, 4, 154, 166);
     check_counters();
   endtask
 
@@ -1900,6 +1984,33 @@ module sgw_tb;
       reset_iteration(kind, kind == 3 ? $urandom_range(7) : i % 6, i);
   endtask
 
+  // CORE RESET WHILE THE WINDOWS STREAM
+  // Every slice streams a dense block when the core reset arrives, and the reset is moved
+  // by one cycle per round, so it meets each row fetch in flight. The targets offered
+  // right after the release miss and must come out as background alone, with nothing
+  // left over from the rows that were landing when the reset came.
+  task automatic reset_in_window(input int rounds);
+    ready_percent = 100;
+    target_gap_percent = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int x = 0; x < SLICES; x++)
+        queue_packet(fill_header(OP_WRITE, 2, block_at(x, 70, 70)), 90, 35);
+      fill_barrier();
+      for (int x = 0; x < SLICES; x++)
+        queue_target(block_at(x, 70, 70));
+      for (int s = 0; s < SLICES; s++)
+        while (!window_open[s])
+          @(negedge clk);
+      wait_cycles(20 + round);
+      $display("cycle %0d: core reset while the windows stream, round %0d", cycle, round);
+      apply_resets(0, CORE_RESET_MIN, -1, 0, 1'b0);
+      for (int x = 0; x < SLICES; x++)
+        queue_target(block_at(x, 70, 70));
+      wait_drained();
+    end
+    check_counters();
+  endtask
+
   // RUN: VECTORS FROM THE PYTHON MODEL
   logic [15:0]  vector_config  [1];
   logic [259:0] vector_fill    [16384];
@@ -1999,6 +2110,7 @@ module sgw_tb;
     target_gap_percent = 0;
     fill_gap_percent = 0;
     ready_percent = 100;
+    ready_gap_period = 0;
     next_tag = 8'h00;
     fill_abort = 1'b0;
     fill_last_edge = 0;
@@ -2125,6 +2237,7 @@ module sgw_tb;
     wait (setup_done);
     if (test_name == "reset_core") begin
       run_resets(0, 6);
+      reset_in_window(4);
       finish_run();
     end
   end

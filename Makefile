@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads 4 -exit
+ROUTE_THREADS := 8
 OPENROAD_PYTHON := openroad -python -no_init -exit
 
 KIT_BUILD := build/kit
@@ -42,6 +43,8 @@ $(KIT_MANIFEST): $(KIT_BUILD)/stamps/kit.md5
 include flow/slice/slice.mk
 -include flow/top/top.mk
 include ci.mk
+include signoff.mk
+-include checks.mk
 
 # CI
 ci: ci-flow

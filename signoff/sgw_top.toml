@@ -1,4 +1,4 @@
-include = "signoff/sgw_top.limits.toml"
+include = ["signoff/sgw_top.limits.toml", "signoff/sgw_top.power.toml"]
 design = "designs/sgw_top.json"
 
 [files]
@@ -27,11 +27,17 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
-# The slice's abstract and timing views join this entry once the slice is routed and its views are written
-# at the slow, typical and fast corners. Until then the early run judges the top with the slice's RTL ports.
+# The slice's abstract and one timing view per corner, each written in a session of its own.
 [[macro]]
 name = "sgw_slice"
+lef = "build/slice/views/sgw_slice.lef"
 gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/sgw_slice_ss.lib", typical = "build/slice/views/sgw_slice_tt.lib", fast = "build/slice/views/sgw_slice_ff.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -95,6 +95,14 @@ read_sdc $sdc_files(func)
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# TIMING REPAIR
+# Hold is repaired at the fast corner with a margin, because hold inside a block reads a few picoseconds
+# worse when the whole block is timed flat.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
 check_placement -verbose
 global_connect
 

@@ -43,8 +43,8 @@ proc write_text {path text} {
 }
 
 # STANDARD CELLS
-# Slow and fast corners of every flavor that the flow may use, unzipped.
-foreach corner {SS FF} {
+# Slow, typical and fast corners of every flavor that the flow may use, unzipped.
+foreach corner {SS TT FF} {
     foreach flavor {LVT RVT SLVT} {
         foreach library [list AO_${flavor}_${corner}_nldm_211120.lib.gz OA_${flavor}_${corner}_nldm_211120.lib.gz \
                 SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \

@@ -9,7 +9,7 @@ file mkdir $results $reports
 source $platform/liberty_suppressions.tcl
 define_corners {*}$corners
 foreach corner $corners {
-    foreach lib [concat $kit_libs($corner) $macro_libs] {
+    foreach lib [concat $kit_libs($corner) $macro_libs($corner)] {
         read_liberty -corner $corner $lib
     }
 }

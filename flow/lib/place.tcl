@@ -55,8 +55,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The placed scan flops are cut by x into equal strips, one chain each, west to east as the scan ports
 # stand on the spine edge. A chain runs up the west half of its strip and down the east half, so that it
 # starts and ends near its own ports. SDFH has only QN, so every flop inverts the shifted data.
-# A level without scan ports of its own (scan_in_port unset) stitches its chains elsewhere.
-if {[info exists scan_in_port]} {
+# A level whose chains run through its partitions (scan_in_port unset) stitches them in its own scan.tcl.
+if {![info exists scan_in_port]} {
+    source $scripts/scan.tcl
+} else {
     set flops {}
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -13,7 +13,7 @@ set seq_libs {}
 foreach flavor $synth_flavors {
     lappend seq_libs $kit/lib/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-foreach lib [concat $macro_libs $logic_libs $seq_libs] {
+foreach lib [concat $macro_libs(slow) $logic_libs $seq_libs] {
     read_liberty -lib $lib
 }
 
@@ -82,7 +82,7 @@ write_verilog -noexpr -nohex -nodec -noattr $results/1_synth.v
 
 # CELL COUNT
 set stat_args {}
-foreach lib [concat $logic_libs $seq_libs $macro_libs] {
+foreach lib [concat $logic_libs $seq_libs $macro_libs(slow)] {
     lappend stat_args -liberty $lib
 }
 tee -q -o $reports/synth_area.txt stat {*}$stat_args

@@ -2,7 +2,7 @@
 # clock-to-output, which hides hold misses at the top.
 set ::clock_tree_built 1
 set ::views_without_driver 1
-set stage_input $::env(FLOW_VIEW_SOURCE)
+set stage_input final.odb
 source [file join [file dirname [info script]] load.tcl]
 
 set corner [lindex $corners 0]
@@ -11,7 +11,7 @@ set views $results/views
 file mkdir $views
 
 # TIMING VIEW
-estimate_parasitics -placement
+read_spef $results/final.spef
 write_timing_model -library_name ${design}_$tag -cell_name $design $views/${design}_$tag.lib
 
 # ABSTRACT

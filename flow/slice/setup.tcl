@@ -17,46 +17,15 @@ foreach name {sgw_pkg sgw_skid sgw_bank_ram sgw_table_ram sgw_halo_ram sgw_bank_
 # The latch model of sgw_clock_gate is for simulation. Synthesis reads the kit's integrated clock gate instead.
 set synth_replacements [list $project/flow/lib/sgw_clock_gate_asap7.v]
 
-# KIT
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set site asap7sc7p5t
-set row_height 0.27
-
-set flavors {L R SL}
-array set flavor_name {L LVT R RVT SL SLVT}
-set cell_lefs {}
-foreach flavor $flavors {
-    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-
-set corners {slow fast}
-array set corner_tag {slow SS fast FF}
-foreach corner $corners {
-    set kit_libs($corner) {}
-    foreach flavor $flavors {
-        set vt $flavor_name($flavor)
-        set tag $corner_tag($corner)
-        foreach library [list AO_${vt}_${tag}_nldm_211120 OA_${vt}_${tag}_nldm_211120 SIMPLE_${vt}_${tag}_nldm_211120 \
-                INVBUF_${vt}_${tag}_nldm_220122 SEQ_${vt}_${tag}_nldm_220123] {
-            lappend kit_libs($corner) $kit/lib/asap7sc7p5t_$library.lib
-        }
-    }
-}
-
-set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
-set macro_lefs {}
-set macro_libs {}
-foreach macro $macros {
-    lappend macro_lefs $platform/lef/$macro.lef
-    lappend macro_libs $kit/lib/$macro.lib
+source $project/flow/lib/kit.tcl
+set macros $sram_macros
+set macro_lefs $sram_lefs
+foreach corner $view_corners {
+    set macro_libs($corner) $sram_libs
 }
 
 # SLVT is kept for the clock tree, which frees it again for its own buffers.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
-set tie_high {TIEHIx1_ASAP7_75t_L H}
-set tie_low {TIELOx1_ASAP7_75t_L L}
-set tap_cell TAPCELL_ASAP7_75t_L
 
 # SYNTHESIS
 # Logic maps to LVT and RVT, the flops to LVT.
@@ -69,21 +38,22 @@ set synth_load_ff 3.898
 set flop_cells {DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L}
 
 # FLOORPLAN
-# The outline comes from a full synthesis of the slice and its first placement. Utilization counts
-# standard cells, taps and macros over the core.
+# The outline comes from a full synthesis of the slice and its first route. Utilization counts standard
+# cells, taps and macros over the core, at the end of the flow.
 #   macros: 4 x 16.72 x 84.0 + 16.72 x 42.0 + 2 x 8.36 x 33.6                  6,882 um2
 #   cells at synthesis: 33,373 cells, 6,366 flops                              4,401 um2
 #   less ABC's fanout buffers, removed at the floorplan                         -220 um2
 #   scan flops, 6,366 x 0.073 um2                                               +464 um2
 #   taps, port buffers, scan enable tree and repair at placement                +743 um2
-#   placed cells                                                               5,388 um2
-#   core at 53%: (6,882 + 5,388) / 0.53                                       23,150 um2
+#   clock tree, hold buffers (50 ps on every SRAM input) and repair            +620 um2
+#   routed cells                                                               6,008 um2
+#   core at 53%: (6,882 + 6,008) / 0.53                                       24,321 um2
 # The slice keeps w = 1.25 h + 51, so that four slices across and two rows with the 90 um spine, 10 um
 # channels and margins give the 2.5:1 block. Height is a whole number of rows, and width a multiple of
 # 0.432 um (site and M5 pitch), so that the top can place every copy on its grid. With a 1.08 um core
-# inset this is 199.584 x 118.8 um, a core of 23,028 um2.
-set die_width 199.584
-set die_height 118.8
+# inset this is 203.904 x 122.85 um, a core of 24,348 um2.
+set die_width 203.904
+set die_height 122.85
 set core_inset 1.08
 set utilization_target 53
 
@@ -135,12 +105,14 @@ set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_layer_rules $kit/clock_layers_slice.tcl
 set insertion_budget_ps 230
 
-# VIEWS
-set view_corners {slow fast}
+# TIMING REPAIR
+# Hold margin in ps, kept for flat timing at the top, which reads hold inside a block 4 to 6 ps worse.
+set hold_margin_ps 8
 
 # ROUTING
 set signal_layers M2-M6
 set max_signal_layer M6
+set route_adjustment 0.25
 
 # SIGN-OFF CONSTRAINTS
 set sdc_modes {func shift}

@@ -1,15 +1,23 @@
 SLICE_BUILD := build/slice
 SLICE_FLOW := flow/slice
 SLICE_ENV := FLOW_SETUP=$(SLICE_FLOW)/setup.tcl
+SLICE_LEFS := $(shell echo 'source $(SLICE_FLOW)/setup.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]' | tclsh)
+SLICE_GDS := $(shell echo 'source $(SLICE_FLOW)/setup.tcl; puts [join $$cell_gds]' | tclsh)
 SLICE_RTL := $(shell echo 'source $(SLICE_FLOW)/setup.tcl; puts [join [concat $$rtl_files $$synth_replacements]]' | tclsh)
-SLICE_SETUP := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/func.sdc $(SLICE_FLOW)/shift.sdc flow/lib/load.tcl $(KIT_MANIFEST)
+SLICE_SETUP := $(SLICE_FLOW)/setup.tcl flow/lib/kit.tcl $(SLICE_FLOW)/func.sdc $(SLICE_FLOW)/shift.sdc flow/lib/load.tcl \
+	$(KIT_MANIFEST)
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice views-slice check-slice clean-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice \
+	check-slice clean-slice
 
 synth-slice: $(SLICE_BUILD)/1_synth.v
 floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
 place-slice: $(SLICE_BUILD)/3_place.odb
 cts-slice: $(SLICE_BUILD)/4_cts.odb
+grt-slice: $(SLICE_BUILD)/5_grt.odb
+route-slice: $(SLICE_BUILD)/6_route.odb
+final-slice: $(SLICE_BUILD)/final.odb
+gds-slice: $(SLICE_BUILD)/final.gds
 views-slice: $(SLICE_BUILD)/views/sgw_slice.lef
 
 # STAMPS
@@ -27,7 +35,19 @@ $(SLICE_BUILD)/stamps/cts.md5: $(SLICE_BUILD)/3_place.odb flow/lib/cts.tcl flow/
 		$(SLICE_SETUP) FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/views.md5: $(SLICE_BUILD)/4_cts.odb flow/lib/views.tcl $(SLICE_SETUP) FORCE
+$(SLICE_BUILD)/stamps/grt.md5: $(SLICE_BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+	$(update_stamp)
+
+$(SLICE_BUILD)/stamps/route.md5: $(SLICE_BUILD)/5_grt.odb flow/lib/droute.tcl $(SLICE_SETUP) FORCE
+	$(update_stamp)
+
+$(SLICE_BUILD)/stamps/final.md5: $(SLICE_BUILD)/6_route.odb flow/lib/final.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+	$(update_stamp)
+
+$(SLICE_BUILD)/stamps/gds.md5: $(SLICE_BUILD)/final.odb scripts/stream_gds.py FORCE
+	$(update_stamp)
+
+$(SLICE_BUILD)/stamps/views.md5: $(SLICE_BUILD)/final.odb flow/lib/views.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
 # STAGES
@@ -43,12 +63,27 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/place.md5
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/stamps/cts.md5
 	$(call run_stage,$(SLICE_BUILD)/logs/4_cts.log,$(SLICE_ENV) $(OPENROAD) flow/lib/cts.tcl)
 
-# The views are written in one session per corner, slow first, and the abstract with the slow view.
+$(SLICE_BUILD)/5_grt.odb: $(SLICE_BUILD)/stamps/grt.md5
+	$(call run_stage,$(SLICE_BUILD)/logs/5_grt.log,$(SLICE_ENV) $(OPENROAD) flow/lib/route.tcl)
+
+$(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/stamps/route.md5
+	$(call run_stage,$(SLICE_BUILD)/logs/6_route.log,$(SLICE_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/droute.tcl)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/final.md5
+	$(call run_stage,$(SLICE_BUILD)/logs/7_final.log,$(SLICE_ENV) $(OPENROAD) flow/lib/final.tcl)
+
+# The fakeram macros have no layout, so their cells stay empty in the stream.
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/stamps/gds.md5
+	$(call run_stage,$(SLICE_BUILD)/logs/8_gds.log,klayout -zz -r scripts/stream_gds.py -rd design=sgw_slice \
+		-rd def_file=$(SLICE_BUILD)/final.def -rd out=$@ -rd allow_empty='fake.*' \
+		-rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS)")
+
+# The views are written in one session per corner, and the abstract with the slow view.
 $(SLICE_BUILD)/views/sgw_slice.lef: $(SLICE_BUILD)/stamps/views.md5
-	$(call run_stage,$(SLICE_BUILD)/logs/5_views_slow.log,$(SLICE_ENV) FLOW_CORNER=slow FLOW_VIEW_SOURCE=4_cts.odb \
-		$(OPENROAD) flow/lib/views.tcl)
-	$(call run_stage,$(SLICE_BUILD)/logs/5_views_fast.log,$(SLICE_ENV) FLOW_CORNER=fast FLOW_VIEW_SOURCE=4_cts.odb \
-		$(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,$(SLICE_BUILD)/logs/9_views_slow.log,$(SLICE_ENV) FLOW_CORNER=slow $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,$(SLICE_BUILD)/logs/9_views_typical.log,$(SLICE_ENV) FLOW_CORNER=typical $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,$(SLICE_BUILD)/logs/9_views_fast.log,$(SLICE_ENV) FLOW_CORNER=fast $(OPENROAD) flow/lib/views.tcl)
 
 # CHECKS
 check-slice: $(SLICE_BUILD)/3_place.odb

@@ -17,55 +17,32 @@ foreach name {sgw_pkg sgw_clock_gate sgw_reset_sync sgw_clk_div sgw_top_skid sgw
 # The latch model of sgw_clock_gate is for simulation. Synthesis reads the kit's integrated clock gate instead.
 set synth_replacements [list $project/flow/lib/sgw_clock_gate_asap7.v]
 
-# KIT
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set site asap7sc7p5t
-set row_height 0.27
-
-set flavors {L R SL}
-array set flavor_name {L LVT R RVT SL SLVT}
-set cell_lefs {}
-foreach flavor $flavors {
-    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-
-set corners {slow fast}
-array set corner_tag {slow SS fast FF}
-foreach corner $corners {
-    set kit_libs($corner) {}
-    foreach flavor $flavors {
-        set vt $flavor_name($flavor)
-        set tag $corner_tag($corner)
-        foreach library [list AO_${vt}_${tag}_nldm_211120 OA_${vt}_${tag}_nldm_211120 SIMPLE_${vt}_${tag}_nldm_211120 \
-                INVBUF_${vt}_${tag}_nldm_220122 SEQ_${vt}_${tag}_nldm_220123] {
-            lappend kit_libs($corner) $kit/lib/asap7sc7p5t_$library.lib
-        }
-    }
-}
+source $project/flow/lib/kit.tcl
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
-set tie_high {TIEHIx1_ASAP7_75t_L H}
-set tie_low {TIELOx1_ASAP7_75t_L L}
-set tap_cell TAPCELL_ASAP7_75t_L
 
 # SLICE VIEWS
-# The slice flow writes its abstract and timing views under build/slice/views. Until it has, the top runs
-# on a stand-in of the planned 184 x 106 um outline, written by slice_placeholder.py.
+# The slice flow writes its abstract and one timing view per corner under build/slice/views. Until it has,
+# the top runs on a stand-in of the planned 184 x 106 um outline, written by slice_placeholder.py.
 set macros {sgw_slice}
 set slice_views $project/build/slice/views
 set slice_lef $slice_views/sgw_slice.lef
-set slice_libs(slow) $slice_views/sgw_slice_ss.lib
-set slice_libs(fast) $slice_views/sgw_slice_ff.lib
-if {![file exists $slice_lef] || ![file exists $slice_libs(slow)] || ![file exists $slice_libs(fast)]} {
-    set slice_lef $results/placeholder/sgw_slice.lef
-    set slice_libs(slow) $results/placeholder/sgw_slice.lib
-    set slice_libs(fast) $results/placeholder/sgw_slice.lib
+set slice_ready [file exists $slice_lef]
+foreach corner $view_corners {
+    set slice_libs($corner) $slice_views/sgw_slice_[string tolower $corner_tag($corner)].lib
+    set slice_ready [expr {$slice_ready && [file exists $slice_libs($corner)]}]
 }
-# The stage scripts read one list of macro views at every corner, so the fast corner also sees the slice's
-# slow view, and hold at the slice pins is judged on it until they take a view per corner.
+if {!$slice_ready} {
+    set slice_lef $results/placeholder/sgw_slice.lef
+    foreach corner $view_corners {
+        set slice_libs($corner) $results/placeholder/sgw_slice.lib
+    }
+}
+set slice_gds $project/build/slice/final.gds
 set macro_lefs [list $slice_lef]
-set macro_libs [list $slice_libs(slow)]
+foreach corner $view_corners {
+    set macro_libs($corner) [list $slice_libs($corner)]
+}
 
 # SYNTHESIS
 # Spine logic maps to LVT and RVT, the flops to LVT. SLVT is left to repair and the clock trunk.
@@ -125,22 +102,33 @@ set scan_chains 16
 set scan_enable_port scan_en
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exempt {u_clk_div.u_gate.u_icg}
+set lockup_cell DLLx1_ASAP7_75t_L
 
 # CLOCK TREE
-# The trunk uses SLVT buffers on double-width M6-M7 wire. The slices' registers sit 230 ps behind their
-# clock pins until the slice flow reports its own tree.
+# The trunk uses SLVT buffers on double-width M6-M7 wire. The top's registers are balanced to the slices'
+# register arrival by BUFx2 steps of about 20 ps ahead of their tree.
 set clock_port clk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_buffer BUFx2_ASAP7_75t_L
+set lockup_buffer BUFx4_ASAP7_75t_L
+set delay_step_ps 20.0
 set clock_layer_rules $kit/clock_layers_top.tcl
 set slice_insertion_ps 230
 set trunk_budget_ps 340
 set control_budget_ps 714
+set insertion_budget_ps 595
+
+# TIMING REPAIR
+# Setup repair stops after a bounded effort, because the spine's longest paths need more than sizing.
+set hold_margin_ps 8
+set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000}
 
 # ROUTING
 set signal_layers M2-M7
 set max_signal_layer M7
+set route_adjustment 0.25
 
 # SIGN-OFF CONSTRAINTS
 set sdc_modes {func shift}

@@ -2,19 +2,29 @@ TOP_BUILD := build/top
 TOP_FLOW := flow/top
 TOP_ENV := FLOW_SETUP=$(TOP_FLOW)/setup.tcl
 TOP_RTL := $(shell echo 'source $(TOP_FLOW)/setup.tcl; puts [join [concat $$rtl_files $$synth_replacements]]' | tclsh)
-TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc flow/lib/load.tcl $(KIT_MANIFEST)
+TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc flow/lib/load.tcl \
+	$(KIT_MANIFEST)
+TOP_LEFS = $(shell echo 'source $(TOP_FLOW)/setup.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]' | tclsh)
+TOP_GDS = $(shell echo 'source $(TOP_FLOW)/setup.tcl; puts [join [concat $$cell_gds $$slice_gds]]' | tclsh)
 
 # The top reads the slice's views once the slice flow has written them, and a stand-in until then.
-TOP_SLICE_VIEWS := $(wildcard build/slice/views/sgw_slice.lef build/slice/views/sgw_slice_*.lib) \
-	$(TOP_BUILD)/placeholder/sgw_slice.lef
+# Synthesis takes the slice as a black box, so only its abstract counts there. Its timing views count
+# from the clock tree on, with the slice's own clock report.
+TOP_SLICE_VIEWS := $(wildcard build/slice/views/sgw_slice.lef) $(TOP_BUILD)/placeholder/sgw_slice.lef
+TOP_SLICE_TIMING := $(wildcard build/slice/views/sgw_slice_*.lib build/slice/reports/final_clock.txt)
 
-.PHONY: synth-top floorplan-top place-top grt-top cts-top clean-top
+.PHONY: views views-top power-sources-top synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top grt-trial-top clean-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
-floorplan-top: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/bumps.txt
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/bumps.toml
 place-top: $(TOP_BUILD)/3_place.odb
-grt-top: $(TOP_BUILD)/4_grt_trial.odb
-cts-top: $(TOP_BUILD)/5_cts_trial.odb
+cts-top: $(TOP_BUILD)/4_cts.odb
+grt-top: $(TOP_BUILD)/5_grt.odb
+route-top: $(TOP_BUILD)/6_route.odb
+final-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/final.gds
+grt-trial-top: $(TOP_BUILD)/4_grt_trial.odb
+views-top: $(TOP_BUILD)/views/sgw_top.lef
 
 # STAMPS
 $(TOP_BUILD)/stamps/synth.md5: $(TOP_RTL) flow/lib/synth.tcl $(TOP_FLOW)/setup.tcl $(TOP_SLICE_VIEWS) $(KIT_MANIFEST) FORCE
@@ -27,13 +37,30 @@ $(TOP_BUILD)/stamps/floorplan.md5: $(TOP_BUILD)/1_synth.v flow/lib/floorplan.tcl
 $(TOP_BUILD)/stamps/bumps.md5: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/setup.tcl FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_floorplan.odb flow/lib/place.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_floorplan.odb flow/lib/place.tcl flow/lib/report.tcl $(TOP_FLOW)/scan.tcl \
+		$(TOP_SETUP) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/stamps/grt.md5: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/route_trial.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/cts.md5: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/cts.md5: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl flow/lib/report.tcl \
+		$(TOP_SLICE_TIMING) $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/route_grt.md5: $(TOP_BUILD)/4_cts.odb flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/route.md5: $(TOP_BUILD)/5_grt.odb flow/lib/droute.tcl $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/final.md5: $(TOP_BUILD)/6_route.odb flow/lib/final.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/views.md5: $(TOP_BUILD)/final.odb flow/lib/views.tcl $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/gds.md5: $(TOP_BUILD)/final.odb scripts/stream_gds.py $(wildcard build/slice/final.gds) FORCE
 	$(update_stamp)
 
 # STAGES
@@ -46,18 +73,61 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.md5
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.md5
 	$(call run_stage,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
-$(TOP_BUILD)/bumps.txt: $(TOP_BUILD)/stamps/bumps.md5
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/stamps/bumps.md5
 	$(call run_stage,$(TOP_BUILD)/logs/bumps.log,$(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/bumps.tcl)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place.md5
 	$(call run_stage,$(TOP_BUILD)/logs/3_place.log,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
 
-# TRIALS
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts.md5
+	$(call run_stage,$(TOP_BUILD)/logs/4_cts.log,$(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/clock.tcl)
+
+$(TOP_BUILD)/5_grt.odb: $(TOP_BUILD)/stamps/route_grt.md5
+	$(call run_stage,$(TOP_BUILD)/logs/5_grt.log,$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl)
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/route.md5
+	$(call run_stage,$(TOP_BUILD)/logs/6_route.log,$(TOP_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/droute.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.md5
+	$(call run_stage,$(TOP_BUILD)/logs/7_final.log,$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl)
+
+# The slice's own stream replaces its abstract. The fakeram macros inside it have no layout.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.md5
+	$(call run_stage,$(TOP_BUILD)/logs/8_gds.log,klayout -zz -r scripts/stream_gds.py -rd design=sgw_top \
+		-rd def_file=$(TOP_BUILD)/final.def -rd out=$@ -rd allow_empty='fake.*' \
+		-rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)")
+
+# The hand-off views, one timing view per corner in a session of its own.
+$(TOP_BUILD)/views/sgw_top.lef: $(TOP_BUILD)/stamps/views.md5
+	$(call run_stage,$(TOP_BUILD)/logs/9_views_slow.log,$(TOP_ENV) FLOW_CORNER=slow $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,$(TOP_BUILD)/logs/9_views_typical.log,$(TOP_ENV) FLOW_CORNER=typical $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,$(TOP_BUILD)/logs/9_views_fast.log,$(TOP_ENV) FLOW_CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+
+# Every hand-off view of both levels, gathered in one folder.
+views: $(TOP_BUILD)/final.gds $(TOP_BUILD)/views/sgw_top.lef $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/sgw_slice.lef
+	mkdir -p build/views
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/views/* $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef build/views/
+	cp $(TOP_BUILD)/final.sdc build/views/sgw_top.sdc
+	cp $(SLICE_BUILD)/final.gds build/views/sgw_slice.gds
+	cp $(SLICE_BUILD)/views/* build/views/
+	cp $(SLICE_BUILD)/final.v build/views/sgw_slice.v
+	cp $(SLICE_BUILD)/final.spef build/views/sgw_slice.spef
+	cp $(SLICE_BUILD)/final.sdc build/views/sgw_slice.sdc
+	cp flow/top/func.sdc build/views/sgw_top_func.sdc
+	cp flow/top/shift.sdc build/views/sgw_top_shift.sdc
+	mv build/views/final.gds build/views/sgw_top.gds
+	mv build/views/final.v build/views/sgw_top.v
+	mv build/views/final.spef build/views/sgw_top.spef
+
+# TRIAL
+# The global route of the placed top that sized the spine.
 $(TOP_BUILD)/4_grt_trial.odb: $(TOP_BUILD)/stamps/grt.md5
 	$(call run_stage,$(TOP_BUILD)/logs/4_grt_trial.log,$(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/route_trial.tcl)
 
-$(TOP_BUILD)/5_cts_trial.odb: $(TOP_BUILD)/stamps/cts.md5
-	$(call run_stage,$(TOP_BUILD)/logs/5_cts_trial.log,$(TOP_ENV) $(OPENROAD) $(TOP_FLOW)/clock.tcl)
+# The sign-off configuration reads the feed points from a committed copy.
+power-sources-top: $(TOP_BUILD)/bumps.toml
+	cp $< signoff/sgw_top.power.toml
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,29 @@
+set stage_input 4_cts.odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+# GLOBAL ROUTE
+# Clock nets above the last buffer level take the clock layer range of load.tcl, and leaf nets route as
+# signals.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage grt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/grt_hold_paths.txt
+
+write_guides $results/5_grt.guide
+write_db $results/5_grt.odb

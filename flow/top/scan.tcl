@@ -1,0 +1,80 @@
+# TOP SCAN CHAINS
+# The RTL runs chain k from its scan_in pin through scan chain k mod 8 of the four slices of one row, west
+# to east, and back to its scan_out pin. Here the top's own flops join each chain as a segment between the
+# scan_in pin and the first slice. A lockup latch goes in wherever the chain passes into a slice, since each
+# slice is clocked from a branch of its own. The latch stands beside the slice pin that it feeds and is
+# clocked from that slice's column of the trunk (clock.tcl joins it there). It passes the data after the
+# falling edge, half a cycle after the slice's registers have captured, and the long wire ahead of it has
+# from the launch to that edge.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set lockup_master [$db findMaster $lockup_cell]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+# Places a lockup latch beside the slice pin that it feeds and passes the chain through it. Its clock pin
+# stays on the port net until the trunk is built.
+proc add_lockup {name net load} {
+    global block lockup_master clock_net
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    set box [$load getBBox]
+    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $latch setPlacementStatus PLACED
+    $load disconnect
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect $clock_net
+    [$latch findITerm Q] connect $output
+    $load connect $output
+}
+
+# SEGMENTS
+# The spine's flops are cut into sixteen bands by y, north first, so chains 0-7, which enter the north
+# row, take the northern bands. Each band runs east along its upper half and back west along its lower
+# half, so that it starts at the west pins and ends beside the first slice.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+    }
+}
+set flops [lsort -integer -decreasing -index 1 $flops]
+set band_length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set row [expr {$chain / 8}]
+    set slice_chain [expr {$chain % 8}]
+
+    # Lockups between the four slices of the row.
+    for {set column 1} {$column < 4} {incr column} {
+        set slice [$block findInst u_slice[expr {4 * $row + $column}]]
+        set load [$slice findITerm scan_in\[$slice_chain\]]
+        add_lockup scan_lockup_${chain}_$column [$load getNet] $load
+        incr lockups
+    }
+
+    # The top's segment from the scan_in pin to the first slice.
+    set band [lrange $flops [expr {$chain * $band_length}] [expr {($chain + 1) * $band_length - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set order [concat [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] \
+        [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
+
+    set first_slice [$block findInst u_slice[expr {4 * $row}]]
+    set slice_input [$first_slice findITerm scan_in\[$slice_chain\]]
+    set previous [$slice_input getNet]
+    $slice_input disconnect
+    foreach entry $order {
+        set inst [lindex $entry 2]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan_out]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    $slice_input connect $previous
+    add_lockup scan_lockup_${chain}_0 $previous $slice_input
+    incr lockups
+}
+puts "scan chains: $scan_chains, top segments of up to $band_length flops, $lockups lockup latches"

@@ -2,7 +2,7 @@
 Ventoux-SGW integration notes
 =============================
 
-Ventoux-SGW is a hard block of 786 x 314 um, placed sixteen times in the accelerator, once per
+Ventoux-SGW is a hard block of 865.728 x 348.03 um, placed sixteen times in the accelerator, once per
 stencil cluster. Each instance takes targets, fill packets and AXI4-Lite on its west edge and sends
 the windows of its eight slices from its two long edges, where the stencil arithmetic clusters are
 abutted. Every port, register and transfer rule is given in *Ventoux-SGW ports and registers*, and

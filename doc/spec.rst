@@ -596,8 +596,32 @@ Modes
 
 The shift-mode constraints fix ``scan_mode`` only and leave ``scan_en`` free. Capture paths, on
 which ``clk_ctl`` is the bypassed ``clk``, are then timed as well as the shift paths. Scan is full,
-with clock gates behind ``sgw_clock_gate``. There are eight chains per slice and sixteen at the top,
-and each top chain runs through its own top segment and four slice chains.
+with clock gates behind ``sgw_clock_gate``.
+
+Scan chains
+-----------
+
+Scan is inserted after synthesis. Every flop becomes an ``SDFH`` scan flop, whose only output is
+inverted, so each flop inverts the shifted data, and every clock gate opens on ``scan_en``. The
+divider's own gate opens on ``scan_mode``, because it must pass ``clk`` in both shift and capture.
+
+- A slice has eight chains of about 796 flops. The placed flops are cut by x into eight strips, and
+  each chain runs up the west half of its strip and down the east half, so it starts and ends near
+  its own ``scan_in`` and ``scan_out`` pins on the spine edge.
+- The top has sixteen chains. Chain k enters on ``scan_in[k]``, runs through a segment of about 350
+  of the top's own flops, then through chain k mod 8 of the four slices of one row from west to
+  east (the north row for chains 0 to 7), and leaves on ``scan_out[k]``. The top's flops are cut into
+  sixteen bands by y, north first, and each band runs east along its upper half and back west, so it
+  starts at the west pins and ends beside the first slice.
+- A lockup latch (``DLLx1``, open while the clock is low) stands wherever a chain enters a slice,
+  four per top chain. It sits beside the slice pin that it feeds and is clocked from that slice's
+  column of the clock trunk. It passes the data after the falling edge, half a cycle after the
+  slice's registers have captured, and the long wire ahead of it has from the launch to that edge.
+- No chain ends on a synchronizer's first stage. Every top chain ends on the last flop of a slice
+  chain, and a slice has no synchronizer.
+
+The chains are checked by ``tests/scan/run.sh``, which traces each chain in the netlist and shifts a
+pattern through all of them at once.
 
 Memories
 ========
@@ -657,34 +681,39 @@ band.
      - Size (um)
      - Derivation
    * - slice
-     - 184 x 106
-     - (6,882 macro + 3,500 cell um2) / 0.53 = 19,600 um2, with w = 1.25h + 51
+     - 203.904 x 122.85
+     - (6,882 macro + 6,008 cell um2) / 0.53 = 24,321 um2 of core, with w = 1.25h + 51
    * - spine
-     - 90 high
+     - 90.234 high
      - 1,860 signals over 25 usable tracks per um on M4 and M6
    * - channels between slices
-     - 10
+     - 10.08
      - within the 12 um limit
    * - west and east margins
-     - 10
+     - 10.08
      - within the 12 um limit
    * - north and south margins
-     - 6
+     - 6.048
      - window port buffers
    * - die
-     - 786 x 314
-     - 4 x 184 + 50 by 2 x 106 + 102
+     - 865.728 x 348.03
+     - 4 x 203.904 + 50.112 by 2 x 122.85 + 102.33, a ratio of 2.49
+
+The sizes in the table are set from the routed slice. Slice positions snap to 0.432 um, a multiple of the
+site width and the M5 pitch, and heights to the 0.27 um row, so each figure is a whole number of those
+steps. The plan's first estimate was a 184 x 106 um slice in a 786 x 314 um die.
 
 Slice outline
 -------------
 
-- The cell area per slice is about 4,200 scan flops at 0.38 um2 (1,596 um2) and 17,000 other cells
-  at 0.08 um2 (1,360 um2). The 2,956 um2 grows to about 3,500 um2 with the clock tree and repair.
-- Utilization is standard cells plus macros over the slice area. At 53% the slice needs
-  10,382 / 0.53 = 19,600 um2.
+- The first synthesis gave 6,366 flops and about 27,000 other cells per slice. With scan flops, taps,
+  port buffers and repair the placed cells take 5,388 um2. The clock tree and hold repair add about 620
+  um2, most of it hold buffers ahead of the SRAM inputs, which need 50 ps of hold at every corner.
+- Utilization is standard cells, taps and macros over the core. At 53% the routed cells and the
+  6,882 um2 of macros need a core of 24,321 um2.
 - The shape follows from the die. Its width is 4w + 50 and its height 2h + 102, and a 2.5:1 ratio
-  gives w = 1.25h + 51. With the area above, h = 106.5 and w = 184.1. We round to 184 x 106 um
-  (19,504 um2), which puts the estimate at 53.2%.
+  gives w = 1.25h + 51. With a 1.08 um core inset on each side this gives 203.904 x 122.85 um, a core
+  of 24,348 um2.
 - The banks stand in two facing pairs, one at the west end and one at the east end, placed MY and R0
   within each pair. The bank logic of a pair sits in the channel between its two pin edges. The
   other logic fills the middle, with the window toward the die edge and the face server, table,
@@ -705,9 +734,9 @@ Spine
 Die
 ---
 
-- The width is four slices, three 10 um channels and two 10 um margins, 4 x 184 + 50 = 786 um.
-- The height is two slices, the spine and two 6 um margins, 2 x 106 + 90 + 12 = 314 um.
-- That gives 786 x 314 um, a ratio of 2.50 and an area of 0.247 mm2.
+- The width is four slices, three channels and two margins, 865.728 um.
+- The height is two slices, the spine and two margins, 348.03 um.
+- That gives a ratio of 2.49 and an area of 0.301 mm2.
 
 Outline after first synthesis
 -----------------------------
@@ -741,7 +770,7 @@ buffers and ties.
 
 - ``FACE_WIDTH`` is set to 64 because it comes nearest to the plan. The slice logic stays about
   43% above its estimate at either width, and the top logic about 19% above at 64.
-- The cell area and the outline above are set again from these netlists before the RTL freeze.
+- The outline above is set from these netlists and the routed slice.
 
 Clock plan
 ==========
@@ -777,6 +806,23 @@ clock pin, flat across both levels. The abutted clusters are built to the same f
   from vias and pin stubs.
 - The SLVT buffers count toward the limit of 25% SLVT cells at each level.
 
+Clock trees as built
+--------------------
+
+- In a slice the tree starts at the ``clk`` pin in the middle of the spine edge, with SLVT buffers
+  and leaf clusters of up to 30 flops within 40 um. The SRAM clock pins are taken off the tree
+  builder's macro tree and each gets a buffer of its own, fed from the net above the nearest leaf
+  buffer, so the SRAMs are clocked through as many levels as the registers around them.
+- At the top the tree builder first builds one tree for the top's own registers, clock gates,
+  lockup latches and the divider's gate, from the ``clk`` pin. Built from the pin, it balances the
+  gated branches against the free ones. The slice clock pins are then joined to a trunk of
+  ``BUFx12f`` SLVT buffers on double-width M6-M7 wire: along the spine's center line to the middle
+  of the die, then out to the four slice columns, and at each column to the north and the south
+  slice. Every slice pin sees the same wire and buffers.
+- The top's register tree hangs on the ``clk`` pin beside the trunk, behind delay buffers that bring
+  its mean arrival to the slices' register arrival, which is the mean slice pin arrival plus the
+  middle of the slice's own register arrivals.
+
 Power
 =====
 
@@ -795,7 +841,7 @@ Power
      - M1-M7
 
 Power enters through bumps, modelled as feed points on the M9 straps under 16 um pads, with VDD and
-VSS alternating on a 50 um grid. Over 786 x 314 um that is about 15 by 6 pads.
+VSS alternating on a 50 um grid. Over 865.7 x 348.0 um that is 17 by 7 pads, 60 for VDD and 59 for VSS.
 
 The static drop is at most 2% per rail, and the drops of the two levels add. We share it as 0.6%
 inside a slice and 1.4% from the bumps to the slice pins.
@@ -846,6 +892,12 @@ A kit-tightening script applies the long-life set-up to the installed ASAP7 kit 
 RTL freeze
 ==========
 
-The RTL is not yet frozen. ``FACE_WIDTH`` is settled at 64, and the outline figures above will be
-replaced by those derived from the first synthesis. The outline joins the locked sign-off targets at
-freeze.
+The RTL is frozen at the commit that declares it in the README, with ``FACE_WIDTH`` 64 and the outline of
+the floorplan section: a 203.904 x 122.85 um slice in a 865.728 x 348.03 um die. From then on an RTL change
+needs a reason from a run report, a review finding or a failing test, and its commit names that reason.
+
+The first full pass already names candidates. The top's longest paths run from the spine logic to the
+slices at the ends of each row and back (the ready returns of the crossbars and the dispatcher, and the
+forced handshakes of the core reset, whose eight branch registers synthesis merges into one flop). Closing
+them may need a register stage near the far slices or registered readies at the slice edge, which must be
+weighed against the ten-cycle face latency, whose 64-bit case has no spare cycle.

@@ -49,3 +49,34 @@ The derivation is in ``flow/slice/setup.tcl``.
 R9's detailed route was stopped in its first pass, since its outline was already replaced. R10's slice
 reaches 2.2 ps over its 230 ps share of the insertion budget. The whole path from the ``clk`` pin is judged
 flat against 595 ps, and the top's trunk leaves room for it.
+
+R10 then ran to GDS. Detailed routing took 41.5 minutes on eight threads and ended with no violation; the
+first attempt's fill step stopped on a missing RVT filler (DPL-0050) after routing and lost the routed
+database, so the database is now written before fill, and fill takes the fillers of every flavor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, R10 final (extracted, SS with the derates; hold at FF)
+     - value
+   * - router violations
+     - 0
+   * - signal wire, vias
+     - 351,750 um, 463,401
+   * - setup WNS / TNS
+     - -35.7 ps / -1,148 ps
+   * - hold WNS
+     - +10.2 ps
+   * - slew over 150 ps
+     - 17 pins, worst 169.6 ps (the enable of the window's zero-row clock gate)
+   * - insertion / skew from the slice clock pin
+     - 231.5 ps / 33.0 ps
+
+The worst setup paths run from the window's landing counter (``landing_item``) to the zero-row and
+plane-above registers, 20 to 36 ps short after extraction. They passed at global route by 0.3 ps, so the
+difference is the extracted wire. They and the slew misses are left for a repair round on the routed
+database. The scan shift simulation passes on the routed netlist (8 chains, 796 flops each but one of
+794).
+
+.. image:: slice_route.png
+   :alt: routed sgw_slice

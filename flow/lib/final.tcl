@@ -16,6 +16,26 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
+# NAMES
+# A flop that synthesis named after its output port shares that name with the port's net once a port
+# buffer stands between them, and a SPEF node of the net (NET:N) then reads as a pin of the flop. Such
+# flops take a _reg suffix on their base name.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![regsub {(\\\[[0-9]+\\\])?$} $name {_reg\1} new_name] || [$block findInst $new_name] ne "NULL"} {
+        error "no free name for $name"
+    }
+    $inst rename $new_name
+    incr renamed
+}
+puts "instances renamed apart from nets: $renamed"
+
 # HAND-OFF DATABASE
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $results/final.odb

@@ -5,8 +5,13 @@ source [file join [file dirname [info script]] report.tcl]
 # GLOBAL ROUTE
 # Clock nets above the last buffer level take the clock layer range of load.tcl, and leaf nets route as
 # signals.
+# A level may let the router go on with some overflow (route_global_options in its setup), which the
+# detailed router then has to clear.
+if {![info exists route_global_options]} {
+    set route_global_options {-congestion_iterations 100}
+}
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route {*}$route_global_options -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing

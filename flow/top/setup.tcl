@@ -129,6 +129,8 @@ set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000}
 set signal_layers M2-M7
 set max_signal_layer M7
 set route_adjustment 0.25
+# The first full route of the top goes on past global routing overflow, and its map is read afterward.
+set route_global_options {-congestion_iterations 30 -allow_congestion}
 
 # SIGN-OFF CONSTRAINTS
 set sdc_modes {func shift}

@@ -98,3 +98,53 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - n/a
      - n/a
      - ``r8_function.rst``
+   * - R9
+     - slice
+     - global route, 199.584 x 118.8 um outline
+     - +0.6
+     - 0
+     - repaired, 15 ps margin
+     - 0
+     - not run
+     - 56.0% of 23,028 um2
+     - ``r9_slice_global_route.rst``
+   * - R10
+     - slice
+     - routed, filled, GDS, views (203.904 x 122.85 um)
+     - -35.7 (extracted)
+     - -1,148
+     - +10.2 (flow's view)
+     - 0
+     - 0 router violations
+     - 51.9% of 24,348 um2
+     - ``r9_slice_global_route.rst``
+   * - R11
+     - top
+     - sign-off mutants on the RTL after bench additions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r11_mutants.rst``
+   * - R12
+     - top
+     - scan stitching and clock tree on the routed slice's outline
+     - -330.8
+     - -21,882
+     - repaired, 8 ps margin
+     - n/a
+     - not run
+     - 69.2% of the top's rows
+     - ``r12_top_scan_clock.rst``
+   * - R13
+     - slice
+     - full sign-off (SIGNOFF FAIL: rtl, ir, slack, electrical)
+     - -63.6
+     - -9,054
+     - -8.1 func FF, -48.9 shift SS
+     - 0
+     - 0 (kit deck)
+     - 51.9%
+     - ``r13_slice_signoff.rst``

@@ -16,12 +16,14 @@ for {set s 0} {$s < 8} {incr s} {
 }
 
 # LOCKUP LATCHES
-# Each scan lockup latch is clocked from the trunk column of the slice that it feeds, joined below.
-set lockup_pins {{} {} {} {}}
+# Each scan lockup latch is clocked from the trunk column of the slice that it feeds, through a buffer
+# of that slice's own among its eight latches, joined below.
+set lockup_pins {{} {} {} {} {} {} {} {}}
 foreach iterm [$clock_net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[regexp {^scan_lockup_\d+_(\d)$} $name -> column]} {
-        lset lockup_pins $column [concat [lindex $lockup_pins $column] [list $iterm]]
+    if {[regexp {^scan_lockup_(\d+)_(\d)$} $name -> chain column]} {
+        set slice [expr {4 * ($chain / 8) + $column}]
+        lset lockup_pins $slice [concat [lindex $lockup_pins $slice] [list $iterm]]
         $iterm disconnect
     }
 }
@@ -98,9 +100,19 @@ for {set k 0} {$k < 4} {incr k} {
     set column_net [add_buffer clock_column_$k $trunk_buffer $x $center_y [lindex $half_nets [expr {$k / 2}]]]
     [lindex $slice_pins $k] connect $column_net
     [lindex $slice_pins [expr {$k + 4}]] connect $column_net
-    if {[llength [lindex $lockup_pins $k]]} {
-        set lockup_net [add_buffer clock_lockup_$k $lockup_buffer $x [expr {$center_y - 2.0}] $column_net]
-        foreach iterm [lindex $lockup_pins $k] {
+    foreach slice [list $k [expr {$k + 4}]] {
+        set pins [lindex $lockup_pins $slice]
+        if {![llength $pins]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+            lassign [[$iterm getInst] getLocation] latch_x latch_y
+            set sum_x [expr {$sum_x + [ord::dbu_to_microns $latch_x]}]
+            set sum_y [expr {$sum_y + [ord::dbu_to_microns $latch_y]}]
+        }
+        set lockup_net [add_buffer clock_lockup_$slice $lockup_buffer [expr {$sum_x / [llength $pins]}] \
+            [expr {$sum_y / [llength $pins]}] $column_net]
+        foreach iterm $pins {
             $iterm connect $lockup_net
         }
     }

@@ -50,6 +50,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # WEST PINS
 # Control, streams and test enter on the west edge within the spine's band, in the order in which the
 # spine logic takes them from north to south. clk sits at the band's center on M6, the trunk's layer.
+# A pin's location is its center, so every pin stands half its length in from the edge.
 proc place_edge_pins {names layer x low high} {
     set step [expr {($high - $low) / [llength $names]}]
     set y [expr {$low + $step / 2}]
@@ -74,15 +75,15 @@ proc port_names {patterns} {
 set spine_center [expr {($spine_low + $spine_high) / 2}]
 set north_group [port_names {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* ctl_phase ctl_rst_n tgt_*}]
 set south_group [port_names {rst_n fill_* scan_*}]
-place_edge_pins $north_group M4 0 [expr {$spine_center + 1.0}] [expr {$spine_high - 1.0}]
-place_pin -pin_name clk -layer M6 -location [list 0 $spine_center] -pin_size {0.4 0.032}
-place_edge_pins $south_group M4 0 [expr {$spine_low + 1.0}] [expr {$spine_center - 1.0}]
+place_edge_pins $north_group M4 0.2 [expr {$spine_center + 1.0}] [expr {$spine_high - 1.0}]
+place_pin -pin_name clk -layer M6 -location [list 0.2 $spine_center] -pin_size {0.4 0.032}
+place_edge_pins $south_group M4 0.2 [expr {$spine_low + 1.0}] [expr {$spine_center - 1.0}]
 
 # WINDOW PINS
 # Each window pin stands on the die edge straight out from the slice pin that drives or takes it.
 for {set s 0} {$s < 8} {incr s} {
     set slice [$block findInst u_slice$s]
-    set edge_y [expr {$s < 4 ? $die_height : 0}]
+    set edge_y [expr {$s < 4 ? $die_height - 0.2 : 0.2}]
     foreach port [get_ports win${s}_*] {
         set name [get_full_name $port]
         set slice_pin [$slice findITerm [string map [list win$s win] $name]]

@@ -112,7 +112,7 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_layers {M6 M7}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
-set lockup_buffer BUFx4_ASAP7_75t_L
+set lockup_buffer BUFx12f_ASAP7_75t_SL
 set delay_step_ps 20.0
 set clock_layer_rules $kit/clock_layers_top.tcl
 set slice_insertion_ps 230

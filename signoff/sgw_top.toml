@@ -80,3 +80,16 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronized resets are forced inactive and the reset pins are held by the tester"

@@ -1,3 +1,5 @@
+# The clock tree is built, so the constraints take propagated clocks.
+set ::clock_tree_built 1
 set stage_input 6_route.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -46,6 +48,13 @@ write_sdc $results/final.sdc
 
 # PARASITICS
 # The kit has one set of extraction rules, so the slow, typical and fast SPEF hold the same parasitics.
+# The technology LEF gives the cuts no resistance, so they take the platform's via figures first, which
+# setRC.tcl gives in kilohms.
+foreach line [split [exec cat $platform/setRC.tcl] \n] {
+    if {[regexp {set_layer_rc -via (V[0-9]) -resistance (\S+)} $line -> via kilohms]} {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/final.spef

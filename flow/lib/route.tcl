@@ -1,3 +1,5 @@
+# The clock tree is built, so the constraints take propagated clocks.
+set ::clock_tree_built 1
 set stage_input 4_cts.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]

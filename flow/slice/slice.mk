@@ -44,10 +44,10 @@ $(SLICE_BUILD)/stamps/route.md5: $(SLICE_BUILD)/5_grt.odb flow/lib/droute.tcl $(
 $(SLICE_BUILD)/stamps/final.md5: $(SLICE_BUILD)/6_route.odb flow/lib/final.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/gds.md5: $(SLICE_BUILD)/final.odb scripts/stream_gds.py FORCE
+$(SLICE_BUILD)/stamps/gds.md5: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def scripts/stream_gds.py FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/views.md5: $(SLICE_BUILD)/final.odb flow/lib/views.tcl $(SLICE_SETUP) FORCE
+$(SLICE_BUILD)/stamps/views.md5: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef flow/lib/views.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
 # STAGES

@@ -129,8 +129,11 @@ set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000}
 set signal_layers M2-M7
 set max_signal_layer M7
 set route_adjustment 0.25
-# The first full route of the top goes on past global routing overflow, and its map is read afterward.
-set route_global_options {-congestion_iterations 30 -allow_congestion}
+# The global router leaves single-track overflow along the north row's lower edge, where broadcast nets
+# to the slices' target pins run beside the slice obstruction. Its extra iterations then drop the trunk's
+# non-default rule one net at a time, 30 iterations each, so the top's first full route takes the first
+# pass as it is and leaves those spots to the detailed router.
+set route_global_options {-congestion_iterations 0 -allow_congestion}
 
 # SIGN-OFF CONSTRAINTS
 set sdc_modes {func shift}

@@ -57,10 +57,10 @@ $(TOP_BUILD)/stamps/route.md5: $(TOP_BUILD)/5_grt.odb flow/lib/droute.tcl $(TOP_
 $(TOP_BUILD)/stamps/final.md5: $(TOP_BUILD)/6_route.odb flow/lib/final.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/views.md5: $(TOP_BUILD)/final.odb flow/lib/views.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/views.md5: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/lib/views.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/gds.md5: $(TOP_BUILD)/final.odb scripts/stream_gds.py $(wildcard build/slice/final.gds) FORCE
+$(TOP_BUILD)/stamps/gds.md5: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def scripts/stream_gds.py $(wildcard build/slice/final.gds) FORCE
 	$(update_stamp)
 
 # STAGES

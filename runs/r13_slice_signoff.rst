@@ -57,3 +57,11 @@ buffer over the east bank pair.
 The own checks on this database: the slice's clock trunk wire lies 97.3% on M5-M6 (85.2 um of 3,148 um
 elsewhere, apart from 152 um of pin stubs), and utilization is 51.9%. The scan shift simulation passes
 on its netlist.
+
+Reading the setup report beside the flow's own final report showed why the flow had seen only -35.7 ps:
+the stages after the tree (global route with its repair, and the final report) read the constraints
+without the built-tree flag, so they timed ideal clocks. On the worst path the launch clock arrives 23 ps
+after the capture clock, which the ideal clocks left out. The extraction also gave the cuts no resistance,
+because the technology LEF has none. Both are fixed in the flow, and the final report now reads -63.6 ps,
+as sign-off does. The repair at global route had run on ideal clocks too, so the next slice run repairs
+with the skew in view.

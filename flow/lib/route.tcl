@@ -25,7 +25,8 @@ repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+global_route -end_incremental {*}[lsearch -all -inline $route_global_options -allow_congestion] \
+    -congestion_report_file $reports/grt_incremental_congestion.rpt
 
 # REPORTS
 estimate_parasitics -global_routing

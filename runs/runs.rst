@@ -148,3 +148,23 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 (kit deck)
      - 51.9%
      - ``r13_slice_signoff.rst``
+   * - R14
+     - slice
+     - from the tree again with propagated clocks at global route, full sign-off (SIGNOFF FAIL)
+     - -20.5
+     - -1,431
+     - +2.7 func FF, -47.6 shift SS
+     - 0
+     - 0 router violations
+     - 51.9%
+     - ``r14_slice_rerun.rst``
+   * - R15
+     - top
+     - placement, scan, tree, global route (413 overflow gcells taken on), detailed route running
+     - -331.8 after the tree
+     - -21,638
+     - repaired after the tree
+     - 413 gcells
+     - running
+     - 69.2% of the top's rows
+     - ``r12_top_scan_clock.rst``

@@ -160,11 +160,11 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r14_slice_rerun.rst``
    * - R15
      - top
-     - placement, scan, tree, global route (413 overflow gcells taken on), detailed route running
-     - -331.8 after the tree
-     - -21,638
-     - repaired after the tree
+     - routed, filled, GDS, full sign-off (taken on 413 global route overflow gcells)
+     - -151.9 (extracted)
+     - -22,088
+     - -158.6 func SS, -265.5 shift SS
      - 413 gcells
-     - running
+     - 0 router violations
      - 69.2% of the top's rows
-     - ``r12_top_scan_clock.rst``
+     - ``r15_top_route.rst``

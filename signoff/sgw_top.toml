@@ -93,3 +93,19 @@ scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the synchronized resets are forced inactive and the reset pins are held by the tester"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access gets an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are word aligned and address bits [1:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 15 (CTRL [0], BACKGROUND [15:0])"

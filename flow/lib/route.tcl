@@ -16,17 +16,20 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route {*}$route_global_options -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Repair reroutes each changed net incrementally, and the router stops that with GRT-0232 where the level
+# has allowed overflow, so such a level goes to detailed routing with the repair of the tree stage.
 estimate_parasitics -global_routing
 report_stage grt_before_repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental {*}[lsearch -all -inline $route_global_options -allow_congestion] \
-    -congestion_report_file $reports/grt_incremental_congestion.rpt
+if {"-allow_congestion" ni $route_global_options} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_last_gasp -max_passes 10
+    repair_timing -hold -hold_margin $hold_margin_ps
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -40,7 +40,12 @@ After routing the clock arrivals spread far wider than after the tree. The locku
 557 ps, arrive at about 740 ps once routed, still within 6 ps of each other (flat figures below). The
 routed clock wiring has not been read yet.
 
-Sign-off: see the runs table and ``signoff/pending`` for the verdict and each miss. The worst setup path runs
+Sign-off gives SIGNOFF FAIL: 20 checks pass, among them LVS, routing, crossings, gatesim, power,
+coverage and mutants, and equiv, rtl, structure, ir, drc, slack, clocks, electrical and levels fail.
+Structure failed on the constant AXI4-Lite responses and the unread address and data bits, which the
+configuration now allows with the register map's reasons. DRC found 8 markers (M6.W.3, M7.W.3): the
+trunk's rule draws exactly twice the minimum width, which the deck forbids. Each other miss stands in
+``signoff/pending``. The worst setup path runs
 from the merged core-reset branch register (``counters_rst_n``) to the ``rsp_out_ready`` pin of slice 3, and
 the worst slews are the response data into the end slices (620 ps at ``u_slice3/rsp_in_data[48]``), long
 nets that no repair has buffered since the tree stage.

@@ -160,11 +160,11 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r14_slice_rerun.rst``
    * - R15
      - top
-     - routed, filled, GDS, full sign-off (taken on 413 global route overflow gcells)
+     - routed, filled, GDS, full sign-off (SIGNOFF FAIL; 413 global route overflow gcells taken on)
      - -151.9 (extracted)
      - -22,088
      - -158.6 func SS, -265.5 shift SS
      - 413 gcells
-     - 0 router violations
+     - 0 router violations, 8 DRC markers
      - 69.2% of the top's rows
      - ``r15_top_route.rst``

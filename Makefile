@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads 4 -exit
-ROUTE_THREADS := 8
+ROUTE_THREADS := 7
 OPENROAD_PYTHON := openroad -python -no_init -exit
 
 KIT_BUILD := build/kit

@@ -141,7 +141,47 @@ if {![info exists scan_in_port]} {
 # a chain of over a hundred buffers. The pins are first split into regions of the core, each driven by a
 # buffer at the centre of its pins, so that repair only buffers the short nets inside a region and the
 # net that joins the region buffers.
-proc build_region_tree {net master columns rows prefix} {
+# Inside a region, repair left leaf nets of 45 enable pins on one buffer, whose routed wire took the far
+# pins to 152 ps at SS although the placement estimate stayed under the limit (run R19). Each region's pins
+# are therefore halved across their longer side until a group holds at most leaf_pins pins, and each group
+# gets a buffer of its own.
+proc split_pins {entries leaf_pins} {
+    if {[llength $entries] <= $leaf_pins} {
+        return [list $entries]
+    }
+    set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 $half-1] $leaf_pins] \
+        [split_pins [lrange $sorted $half end] $leaf_pins]]
+}
+
+proc place_driver {block master name input entries} {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign $entry term x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $entries]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $branch
+    foreach entry $entries {
+        set term [lindex $entry 0]
+        $term disconnect
+        $term connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    return $branch
+}
+
+proc build_region_tree {net master columns rows prefix leaf_master leaf_pins} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set width [expr {[$core dx] / double($columns)}]
@@ -156,34 +196,24 @@ proc build_region_tree {net master columns rows prefix} {
         lappend region($column,$row) [list $term $x $y]
     }
     set index 0
+    set leaves 0
     foreach key [lsort [array names region]] {
-        set sum_x 0
-        set sum_y 0
-        foreach entry $region($key) {
-            lassign $entry term x y
-            incr sum_x $x
-            incr sum_y $y
+        set branch [place_driver $block $master ${prefix}_$index $net $region($key)]
+        set groups [split_pins $region($key) $leaf_pins]
+        if {[llength $groups] > 1} {
+            foreach group $groups {
+                place_driver $block $leaf_master ${prefix}_${index}_leaf_$leaves $branch $group
+                incr leaves
+            }
         }
-        set count [llength $region($key)]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
-        set branch [odb::dbNet_create $block ${prefix}_$index]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        foreach entry $region($key) {
-            set term [lindex $entry 0]
-            $term disconnect
-            $term connect $branch
-        }
-        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $buffer setPlacementStatus PLACED
         incr index
     }
-    puts "$prefix: $index region buffers"
+    puts "$prefix: $index region buffers, $leaves leaf buffers of up to $leaf_pins pins"
 }
 
 if {[info exists scan_enable_regions]} {
     build_region_tree [[$block findBTerm $scan_enable_port] getNet] $scan_enable_buffer {*}$scan_enable_regions \
-        scan_enable_region
+        scan_enable_region $scan_enable_leaf_buffer $scan_enable_leaf_pins
 }
 
 # PORT BUFFERS AND REPAIR

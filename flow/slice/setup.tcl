@@ -103,9 +103,11 @@ set scan_out_port scan_out
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exempt {}
 # The scan enable reaches every flop. Its pins are split into 8 x 4 regions of about 200 flops, each with
-# a buffer of its own, ahead of repair.
+# a buffer of its own, ahead of repair, and each region into leaf groups of 16 to 32 pins.
 set scan_enable_regions {8 4}
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_pins 32
+set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L
 
 # CLOCK TREE
 set clock_port clk

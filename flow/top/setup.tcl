@@ -127,9 +127,12 @@ set scan_enable_port scan_en
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exempt {u_clk_div.u_gate.u_icg}
 # The scan enable reaches the spine's flops and the eight slices' enable pins. Its pins are split into
-# 16 x 4 regions of the core, each with a buffer of its own, ahead of repair.
+# 16 x 4 regions of the core, each with a buffer of its own, ahead of repair, and each region into leaf
+# groups of at most 32 pins.
 set scan_enable_regions {16 4}
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_pins 32
+set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L
 set lockup_cell DLLx1_ASAP7_75t_L
 
 # CLOCK TREE

@@ -38,18 +38,34 @@ foreach inst [$block getInsts] {
     set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# SIGNAL WIRES
+# The timer keeps the extracted parasitics, so the detailed wires are removed ahead of the repair and the
+# global routes are built again. Global routes taken over from the routed database reached only some pins
+# of a few nets, on which every repair stopped in turn (RSZ-0074, run R22). New or resized cells would also
+# land under wires of nets that the repair never touched, so the stage always ends with a full detailed
+# route.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+if {![info exists route_global_options]} {
+    set route_global_options {-congestion_iterations 100}
+}
+global_route {*}[lsearch -all -inline -not $route_global_options -allow_congestion]
+
 # REPAIR
 # The electrical repair builds its buffer trees from the global routes, which turn stale on a net that
 # timing repair has changed (RSZ-0074). Slew is therefore repaired in an incremental routing session of
-# its own, ahead of timing repair and again after it, in shift mode, which leaves scan_en free so that the
-# enable's tree is repaired with the rest. Setup is repaired in the functional mode with the level's margin
-# at global route, because the reroute below moves it by a few picoseconds either way, and hold in both
-# modes, since only shift mode times the enable's own paths.
+# its own, ahead of hold repair and again after it, in shift mode, which leaves scan_en free so that the
+# enable's tree is repaired with the rest. Hold is repaired in both modes, since only shift mode times the
+# enable's own paths.
+# Setup is left to the flavor-swap stage that follows.
 global_route -start_incremental
 read_mode shift
 repair_design
 read_mode func
-repair_timing -setup -skip_last_gasp -max_passes 10 -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 read_mode shift
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -77,9 +93,6 @@ check_placement -verbose
 global_connect
 
 # REROUTE
-# The detailed router takes the wires already in the database as obstructions, and new or resized cells
-# land under wires of nets that the repair never touched. Where anything changed, every signal wire is
-# therefore removed and the router starts again from the incremental global routes.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -90,15 +103,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added, resized or moved"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-if {$changed} {
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 # The database is written before extraction, which drops the router's patches.
 write_db $results/6_eco.odb

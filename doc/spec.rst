@@ -829,7 +829,9 @@ Clock trees as built
   buffer, so the SRAMs are clocked through as many levels as the registers around them.
 - At the top the tree builder first builds one tree for the top's own registers and clock gates,
   with SLVT buffers and leaf clusters of up to 12 flops within 20 um. The slice clock pins, the
-  lockup latches and the divider's gate get branches of their own afterwards.
+  lockup latches, the reset branch registers and the divider's gate get branches of their own
+  afterwards. The reset branch registers stand beside the slices' ``rst_n`` pins, and in the tree
+  builder's tree they spread it over the whole spine and made every top register later.
 - The slice clock pins are joined to a trunk of ``BUFx12f`` SLVT buffers: along the spine's center
   line to the middle of the die, then out to the four slice columns, and at each column to a buffer
   beside the north and the south slice pin. Every slice pin sees the same wire and buffers. A slice
@@ -851,8 +853,11 @@ Clock trees as built
 - The divider's gate hangs on the ungated register tree near it, through a buffer of its own, where
   the clock arrives one gate and one ``clk_ctl`` tree ahead of the core registers. Delay buffers set
   the ``clk_ctl`` registers to the core registers' mean.
-- The lockup latches of a slice hang on a branch beside its slice driver, with a small buffer at
-  each latch, and delay buffers set the branch to the core registers' mean.
+- The lockup latches and the reset branch register of a slice hang on a branch beside its slice
+  driver, with a small buffer at each, and delay buffers set the branch to the core registers' mean.
+- Delay buffers stand 2 um apart. Their nets do not take the trunk's wide rule, which
+  ``insert_buffer`` copies from the net that it splits: under an M7 power strap a wide 2 um net finds
+  no vertical track, and the global router does not converge.
 
 A lockup latch passes data only in shift mode, but we count it toward the functional skew like any
 other register clock pin. The clock reaches it in the functional mode too, and the functional

@@ -15,15 +15,26 @@ for {set s 0} {$s < 8} {incr s} {
     $iterm disconnect
 }
 
-# LOCKUP LATCHES
+# SLICE EDGE SINKS
 # The scan lockup latches are taken off too. They stand beside the slice pins that they feed and get a
 # branch of their own from that slice's trunk column, joined below.
-set lockup_pins {{} {} {} {} {} {} {} {}}
+# Each slice's reset branch register stands beside the slice's rst_n pin (place_beside_pins) and joins
+# that branch. On the register tree the eight of them stretched the tree builder's sink region from
+# 519 um across to 793 um, and the top's registers arrived 50 to 70 ps later.
+set edge_pins {{} {} {} {} {} {} {} {}}
+set edge_registers {}
+foreach {cell pin} $place_beside_pins {
+    set slice [regsub {^u_slice} [lindex [split $pin /] 0] {}]
+    set iterm [[$block findInst [string map {[ \\[ ] \\]} $cell]] findITerm CLK]
+    lset edge_pins $slice [concat [lindex $edge_pins $slice] [list $iterm]]
+    lappend edge_registers [[$iterm getInst] getName]
+    $iterm disconnect
+}
 foreach iterm [$clock_net getITerms] {
     set name [[$iterm getInst] getName]
     if {[regexp {^scan_lockup_(\d+)_(\d)$} $name -> chain column]} {
         set slice [expr {4 * ($chain / 8) + $column}]
-        lset lockup_pins $slice [concat [lindex $lockup_pins $slice] [list $iterm]]
+        lset edge_pins $slice [concat [lindex $edge_pins $slice] [list $iterm]]
         $iterm disconnect
     }
 }
@@ -148,10 +159,10 @@ foreach {side x} [list west $west_x east $east_x] {
 # Each column drives a buffer at each of its two slice pins, so that the column net drives only buffers
 # and is routed on the trunk layers. A slice pin is a register clock pin to the global router, which
 # routes a net that reaches one on the signal layers.
-# The lockup latches of a slice hang on a branch beside its slice driver, with a small buffer at each
-# latch, so that the branch net also runs on the trunk layers. Delay buffers ahead of the branch set it
-# to the core registers' arrival below.
-set lockup_branches {}
+# The lockup latches and the reset branch register of a slice hang on a branch beside its slice driver,
+# with a small buffer at each, so that the branch net also runs on the trunk layers. Delay buffers ahead
+# of the branch set it to the core registers' arrival below.
+set edge_branches {}
 set inwards {}
 for {set k 0} {$k < 4} {incr k} {
     set x [lindex $columns $k]
@@ -163,18 +174,18 @@ for {set k 0} {$k < 4} {incr k} {
         set driver_y [expr {$pin_y + $inward * 2.0}]
         [lindex $slice_pins $slice] connect [add_buffer clock_slice_$slice $trunk_buffer $pin_x $driver_y $column_net]
 
-        set pins [lindex $lockup_pins $slice]
+        set pins [lindex $edge_pins $slice]
         if {![llength $pins]} continue
         set branch_x [expr {$pin_x + 3.0}]
         set branch_y [expr {$pin_y + $inward * 4.0}]
-        set branch_net [add_buffer clock_lockup_$slice $trunk_buffer $branch_x $branch_y $column_net]
-        lappend lockup_branches clock_lockup_$slice
+        set branch_net [add_buffer clock_edge_$slice $trunk_buffer $branch_x $branch_y $column_net]
+        lappend edge_branches clock_edge_$slice
         foreach iterm $pins {
-            set latch [$iterm getInst]
-            lassign [$latch getLocation] latch_x latch_y
-            set name clock_lockup_${slice}_[regsub {^scan_lockup_} [$latch getName] {}]
-            $iterm connect [add_buffer $name $lockup_buffer [ord::dbu_to_microns $latch_x] \
-                [expr {[ord::dbu_to_microns $latch_y] + $inward * 1.0}] $branch_net]
+            set sink [$iterm getInst]
+            lassign [$sink getLocation] sink_x sink_y
+            set name clock_edge_${slice}_[string trim [regsub -all {[^A-Za-z0-9]+} [$sink getName] _] _]
+            $iterm connect [add_buffer $name $lockup_buffer [ord::dbu_to_microns $sink_x] \
+                [expr {[ord::dbu_to_microns $sink_y] + $inward * 1.0}] $branch_net]
         }
     }
 }
@@ -276,12 +287,12 @@ proc clock_input {inst} {
 set divider_gate_name [lindex $scan_exempt 0]
 
 # The top's register clock pins on each clock, with the clock gate that they sit behind, if any. The
-# lockup latches are left out, since they sit on branches of their own.
+# slice edge sinks are left out, since they sit on branches of their own.
 proc top_registers {} {
-    global block divider_gate_name
+    global block divider_gate_name edge_registers
     set found {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] in $edge_registers} continue
         set clock_pin [$inst findITerm CLK]
         set gate ""
         set iterm $clock_pin
@@ -330,9 +341,14 @@ proc steps {lacking round} {
 # Inserts count delay buffers ahead of a clock pin, one after another toward its driver.
 # The chain steps 2 um at a time along the given direction, from its far end to the pin, so that each
 # of its nets crosses routing cells and is routed on the trunk layers.
+# insert_buffer gives each new net the rule of the net that it splits, so a chain on the trunk took the
+# trunk's wide rule. The chain's nets drop it again. Column 0's slice chains stand under the spine's VSS
+# strap on M7 (111.81 to 112.35 um), where a wide 2 um net found no vertical track, and the global router
+# then spent 50 congestion iterations on each net before it dropped the rule itself (GRT-0273).
 proc add_delay {pin count prefix {direction {1.0 0.0}}} {
     global delay_buffer
     set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set iterm [$inst findITerm [file tail $pin]]
     lassign [$inst getLocation] x y
     lassign $direction step_x step_y
     for {set i 0} {$i < $count} {incr i} {
@@ -341,6 +357,7 @@ proc add_delay {pin count prefix {direction {1.0 0.0}}} {
         insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] \
             -location [list [expr {[ord::dbu_to_microns $x] + $offset * $step_x}] \
             [expr {[ord::dbu_to_microns $y] + $offset * $step_y}]] -buffer_name $name -net_name $name
+        [$iterm getNet] setNonDefaultRule NULL
     }
 }
 
@@ -697,7 +714,7 @@ puts [format "divider gate behind clock_control at %.1f ps, clk_ctl tree %.1f ps
 remove_idle_buffers
 route_clock
 
-# The clk_ctl registers and the lockup latches follow the core registers' mean.
+# The clk_ctl registers and the slice edge sinks follow the core registers' mean.
 for {set round 0} {$round < 3} {incr round} {
     set core [mean [register_arrivals clk]]
     set lacking [expr {$core - [mean [register_arrivals clk_ctl]]}]
@@ -707,13 +724,13 @@ for {set round 0} {$round < 3} {incr round} {
     if {$count} {
         lappend delays [list $divider_gate_name/CLK $count clock_control_delay_$round {1.0 0.0}]
     }
-    foreach branch $lockup_branches {
-        set slice [regsub {^clock_lockup_} $branch {}]
-        set latches {}
-        foreach iterm [lindex $lockup_pins $slice] {
-            lappend latches [late [iterm_name $iterm]]
+    foreach branch $edge_branches {
+        set slice [regsub {^clock_edge_} $branch {}]
+        set sinks {}
+        foreach iterm [lindex $edge_pins $slice] {
+            lappend sinks [late [iterm_name $iterm]]
         }
-        set count [steps [expr {$core - [mean $latches]}] $round]
+        set count [steps [expr {$core - [mean $sinks]}] $round]
         if {$count} {
             lappend delays [list $branch/A $count ${branch}_delay_$round [list 0.0 [dict get $inwards $slice]]]
         }
@@ -791,14 +808,14 @@ foreach clock {clk clk_ctl} {
     puts $channel [format "%-8s registers %6d  min %6.1f  mean %6.1f  max %6.1f" $clock [llength $all] \
         [tcl::mathfunc::min {*}$all] [mean $all] [tcl::mathfunc::max {*}$all]]
 }
-set latches {}
-foreach pins $lockup_pins {
+set sinks {}
+foreach pins $edge_pins {
     foreach iterm $pins {
-        lappend latches [late [iterm_name $iterm]]
+        lappend sinks [late [iterm_name $iterm]]
     }
 }
-puts $channel [format "lockup   latches   %6d  min %6.1f  mean %6.1f  max %6.1f" [llength $latches] \
-    [tcl::mathfunc::min {*}$latches] [mean $latches] [tcl::mathfunc::max {*}$latches]]
+puts $channel [format "slice edge sinks   %6d  min %6.1f  mean %6.1f  max %6.1f" [llength $sinks] \
+    [tcl::mathfunc::min {*}$sinks] [mean $sinks] [tcl::mathfunc::max {*}$sinks]]
 puts $channel [format "clk_ctl budget       %6d" $control_budget_ps]
 close $channel
 puts [exec cat $reports/cts_insertion.txt]

@@ -35,12 +35,17 @@ proc swap_faster {instance} {
     if {$faster eq ""} {
         return 0
     }
+    set name [get_full_name $instance]
+    if {![dict exists $::original $name]} {
+        dict set ::original $name $master
+    }
     replace_cell $instance [lindex [get_lib_cells */$faster] 0]
     incr ::swapped
     return 1
 }
 
 set swapped 0
+set original {}
 
 # SLEW
 # The driver of each pin over the limit takes a faster flavor, since a faster output edge is the only
@@ -114,7 +119,60 @@ for {set pass 0} {$pass < 6} {incr pass} {
 puts "flavor swaps: $swapped"
 
 # HOLD
-# The faster cells shorten hold paths too, so hold is reported in both modes for the record of the stage.
+# A hold miss left by the reroute is mended the same way, by a slower flavor of a cell on its path that
+# has setup slack to give. A pass whose swaps cost setup anywhere is taken back.
+proc slower_master {name} {
+    foreach {fast slow} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$fast $name]} {
+            return [string range $name 0 end-[string length $fast]]$slow
+        }
+    }
+    return ""
+}
+
+set slowed 0
+foreach mode {func shift} {
+    read_mode $mode
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+        if {![llength $ends]} {
+            break
+        }
+        set changes {}
+        foreach end $ends {
+            foreach pin [lreverse [[$end path] pins]] {
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set instance [$pin instance]
+                set db_inst [sta::sta_to_db_inst $instance]
+                set master [[$db_inst getMaster] getName]
+                set slower [slower_master $master]
+                if {$slower eq "" || [$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]]
+                        || [string match ICG* $master] || [string match *DFF* $master]
+                        || [get_property $pin slack_max] < 30.0} {
+                    continue
+                }
+                replace_cell $instance [lindex [get_lib_cells */$slower] 0]
+                lappend changes [list $instance $master]
+                break
+            }
+        }
+        read_mode func
+        set setup_slack [sta::worst_slack_cmd max]
+        read_mode $mode
+        if {![llength $changes] || $setup_slack < 0} {
+            foreach change [lreverse $changes] {
+                replace_cell [lindex $change 0] [lindex [get_lib_cells */[lindex $change 1]] 0]
+            }
+            break
+        }
+        incr slowed [llength $changes]
+    }
+}
+read_mode func
+puts "slower flavors for hold: $slowed"
+
 report_checks -path_delay min -group_path_count 5 -format end > $reports/vt_hold_func.txt
 read_mode shift
 report_checks -path_delay min -group_path_count 5 -format end > $reports/vt_hold_shift.txt

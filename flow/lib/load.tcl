@@ -48,14 +48,29 @@ foreach pattern $dont_use {
 # MODES
 # The modes differ in the clock period and the scan case analysis only, so a switch releases the case
 # analysis of the scan ports and reads the other file over the first.
+# A level whose SDC gives ports input delays with a reference pin cannot read an SDC a second time, since
+# OpenSTA can neither replace nor remove such a delay. There (mode_by_case in the setup) shift mode is the
+# functional constraints with scan_en released and given the core clock's arrival, which is what the
+# repairs need of it: the enable's slew, and hold on the enable and the scan inputs.
 proc read_mode {mode} {
-    global sdc_files
+    global sdc_files mode_by_case
     foreach port {scan_en scan_mode} {
         if {[llength [get_ports -quiet $port]]} {
             unset_case_analysis [get_ports $port]
         }
     }
-    read_sdc $sdc_files($mode)
+    if {![info exists mode_by_case]} {
+        read_sdc $sdc_files($mode)
+        return
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    } elseif {![info exists ::scan_enable_delay_set]} {
+        set_input_delay {*}[at_mean_arrival clk] -max 500 [get_ports scan_en]
+        set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+        set ::scan_enable_delay_set 1
+    }
 }
 
 # ROUTED PARASITICS

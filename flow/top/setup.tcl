@@ -132,6 +132,8 @@ set scan_exempt {u_clk_div.u_gate.u_icg}
 set scan_enable_regions {16 4}
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_pins 32
+# The boundary delays take reference pins, so repairs switch modes by case analysis.
+set mode_by_case 1
 set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L
 set lockup_cell DLLx1_ASAP7_75t_L
 

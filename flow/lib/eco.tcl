@@ -41,9 +41,7 @@ foreach inst [$block getInsts] {
 # SIGNAL WIRES
 # The timer keeps the extracted parasitics, so the detailed wires are removed ahead of the repair and the
 # global routes are built again. Global routes taken over from the routed database reached only some pins
-# of a few nets, on which every repair stopped in turn (RSZ-0074, run R22). The database does not keep the
-# global router's layer adjustments, so they are set again: rerouted without them, the slice had 85 slews
-# over the limit, up to 221 ps, where its first route had none (run R22). New or resized cells would also
+# of a few nets, on which every repair stopped in turn (RSZ-0074, run R22). New or resized cells would also
 # land under wires of nets that the repair never touched, so the stage always ends with a full detailed
 # route.
 foreach net [$block getNets] {
@@ -55,7 +53,6 @@ foreach net [$block getNets] {
 if {![info exists route_global_options]} {
     set route_global_options {-congestion_iterations 100}
 }
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route {*}[lsearch -all -inline -not $route_global_options -allow_congestion]
 
 # REPAIR

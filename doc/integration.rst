@@ -8,8 +8,9 @@ windows of its eight slices from its two long edges, where the stencil arithmeti
 Every port, register and transfer rule is given in *Ventoux-SGW ports and registers*, and the design in
 *Ventoux-SGW specification*.
 
-The block is not signed off. The figures below come from the routed databases of run R15 (the top, on the
-slice of run R14) and will be replaced by those of the release run.
+The block is not signed off. The slice's figures below come from its routed database of run R22, unless
+a figure names another run. The top's come from its routed database of run R15 (on the slice of run R14),
+since the top has not been routed since, and they will be replaced by those of the release run.
 
 Hand-off views
 ==============
@@ -353,11 +354,11 @@ Trunk layers and transitions
      - Top or flat
    * - clock trunk wire on its layers
      - all of it
-     - 97.4% on M5-M6 (R14)
+     - 94.69% on M5-M6 (R22)
      - 91.5% on M6-M7 (R15)
    * - data transition, SS
      - 150 ps
-     - 200.6 ps, 77 pins over (R14)
+     - 194.0 ps, 37 pins over (R22)
      - 620.4 ps flat (R15)
    * - clock transition, SS
      - 80 ps
@@ -374,10 +375,10 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
 - setup at the top (-151.9 ps at SS in run R15) and flat across both levels (-237.1 ps), on the spine
   paths to the slices at the row ends,
 - hold at the top in function (-158.6 ps at SS, from ``scan_in``) and in shift (-265.5 ps, from
-  ``scan_en``), and in the slice in shift (-47.6 ps),
+  ``scan_en``); the slice meets hold in both modes (R22),
 - flat insertion delay of 654.7 ps on ``clk`` and 742.0 ps on ``clk_ctl``, with 300.8 ps of skew on
   ``clk``, against 595 ps, 714 ps and 100 ps,
 - transitions at both levels and the clock trunk layers (see above),
 - static drop at both levels (see *Power*),
 - 8 DRC markers at the top where the trunk's double-width wire turns,
-- the register matching of the equivalence and RTL checks at both levels.
+- the register matching of the equivalence and RTL checks at the top (the slice passes both in R22).

@@ -228,3 +228,23 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 69.2% of the top's rows
      - ``r21_top_spine_grt.rst``
+   * - R22
+     - slice
+     - from synthesis with scan enable leaf groups, the ECO stage on fresh global routes and the flavor swaps; sign-off OPEN on 37 data-net slews
+     - +5.5 (extracted; sign-off setup met)
+     - 0
+     - met in both modes (sign-off slack 36 of 36)
+     - 0
+     - 0 router violations
+     - 52.3%
+     - ``r22_slice_leaf_groups.rst``
+   * - R23
+     - top
+     - synthesis to global route with repair, on the tree of R20 and the spine placement of R21 (tree stage fixed in the run)
+     - -94.4 (global route)
+     - -1,106.7
+     - -236.6 func, scan inputs into clk_ctl registers (not read)
+     - 0
+     - not run
+     - 69.2% of the top's rows
+     - ``r23_top_tree_on_spine.rst``

@@ -119,7 +119,10 @@ flow of that commit on the fixed tree stage of commit ``b01423d``.
      - 27 data pins, 4 clock pins
      - 2 pins
 
-Detailed routing was not started: setup misses by 94.4 ps at the row-end slices, and the hold figure on the
-scan inputs into the clk_ctl registers has not been read yet. It may come from one session holding two
-corners, where a generated clock's latency mixes them. The top's routed and signed-off figures stay those
-of run R15.
+The hold figure came from a session with both corners loaded. Timed one corner a session on the same
+database, the path reads -56.9 ps at FF and -90.6 ps at SS: ``scan_in[8]`` arrives at the core clock's
+reference (454.2 ps at SS) and is captured by a clk_ctl register clocked at 551.2 ps, so the scan input's
+reference is about 97 ps ahead of the clk_ctl registers that its first flop sits on.
+
+Detailed routing was not started, since setup misses by 94.4 ps at the row-end slices and the scan input
+hold is not mended. The top's routed and signed-off figures stay those of run R15.

@@ -243,7 +243,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - synthesis to global route with repair, on the tree of R20 and the spine placement of R21 (tree stage fixed in the run)
      - -94.4 (global route)
      - -1,106.7
-     - -236.6 func, scan inputs into clk_ctl registers (not read)
+     - -90.6 func SS, -56.9 FF (one corner a session), scan input into a clk_ctl register
      - 0
      - not run
      - 69.2% of the top's rows

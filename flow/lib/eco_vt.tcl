@@ -16,14 +16,16 @@ report_stage vt_before
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 # FLAVOR STEPS
-proc faster_master {name} {
-    foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-        if {[string match *$slow $name]} {
-            return [string range $name 0 end-[string length $slow]]$fast
+proc flavor_step {name steps} {
+    foreach {from to} $steps {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
         }
     }
     return ""
 }
+set faster_steps {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower_steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
 proc swap_faster {instance} {
     set db_inst [sta::sta_to_db_inst $instance]
@@ -31,7 +33,7 @@ proc swap_faster {instance} {
     if {[$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]] || [string match ICG* $master]} {
         return 0
     }
-    set faster [faster_master $master]
+    set faster [flavor_step $master $::faster_steps]
     if {$faster eq ""} {
         return 0
     }
@@ -121,14 +123,6 @@ puts "flavor swaps: $swapped"
 # HOLD
 # A hold miss left by the reroute is mended the same way, by a slower flavor of a cell on its path that
 # has setup slack to give. A pass whose swaps cost setup anywhere is taken back.
-proc slower_master {name} {
-    foreach {fast slow} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-        if {[string match *$fast $name]} {
-            return [string range $name 0 end-[string length $fast]]$slow
-        }
-    }
-    return ""
-}
 
 set slowed 0
 foreach mode {func shift} {
@@ -147,7 +141,7 @@ foreach mode {func shift} {
                 set instance [$pin instance]
                 set db_inst [sta::sta_to_db_inst $instance]
                 set master [[$db_inst getMaster] getName]
-                set slower [slower_master $master]
+                set slower [flavor_step $master $slower_steps]
                 if {$slower eq "" || [$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]]
                         || [string match ICG* $master] || [string match *DFF* $master]
                         || [get_property $pin slack_max] < 30.0} {

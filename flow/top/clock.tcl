@@ -162,17 +162,64 @@ foreach {side x} [list west $west_x east $east_x] {
 # The lockup latches and the reset branch register of a slice hang on a branch beside its slice driver,
 # with a small buffer at each, so that the branch net also runs on the trunk layers. Delay buffers ahead
 # of the branch set it to the core registers' arrival below.
+# A column's buffers stand clear of the spine's M7 power straps, so that the column net, which runs
+# north-south on M7 at the trunk's wide rule, finds its tracks. Column 0's slice pins stand under the
+# VSS strap at 111.81 to 112.35 um: in run R25 the global router spent its 50 congestion iterations on
+# clock_column_0_out in each balance round, over 30 minutes each, before it dropped the wide rule
+# (GRT-0273). The buffers move to the nearest place whose cell, widened by trunk_strap_clearance on each
+# side, crosses no strap; the slice driver's output then reaches the pin on the signal layers.
+set strap_spans {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            if {[ord::dbu_to_microns [$wire yMin]] > $center_y || [ord::dbu_to_microns [$wire yMax]] < $center_y} continue
+            lappend strap_spans [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]]
+        }
+    }
+}
+if {![llength $strap_spans]} {
+    error "no M7 power strap crosses the spine's center line at y $center_y um"
+}
+set trunk_cell_width [ord::dbu_to_microns [[[ord::get_db] findMaster $trunk_buffer] getWidth]]
+proc clear_of_straps {x} {
+    global strap_spans trunk_cell_width trunk_strap_clearance
+    set candidates [list $x]
+    foreach span $strap_spans {
+        lassign $span low high
+        lappend candidates [expr {$low - $trunk_strap_clearance - $trunk_cell_width}] \
+            [expr {$high + $trunk_strap_clearance}]
+    }
+    set best ""
+    foreach candidate $candidates {
+        set free 1
+        foreach span $strap_spans {
+            lassign $span low high
+            if {$candidate - $trunk_strap_clearance < $high && \
+                $candidate + $trunk_cell_width + $trunk_strap_clearance > $low} {
+                set free 0
+                break
+            }
+        }
+        if {$free && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
 set edge_branches {}
 set inwards {}
 for {set k 0} {$k < 4} {incr k} {
-    set x [lindex $columns $k]
+    set x [clear_of_straps [lindex $columns $k]]
+    puts [format "column %d: buffers at x %.3f um, slice pins at %.3f um" $k $x [lindex $columns $k]]
     set column_net [add_buffer clock_column_$k $trunk_buffer $x $center_y [lindex $half_nets [expr {$k / 2}]]]
     foreach slice [list $k [expr {$k + 4}]] {
         lassign [pin_center [lindex $slice_pins $slice]] pin_x pin_y
         set inward [expr {$pin_y > $center_y ? -1.0 : 1.0}]
         dict set inwards $slice $inward
         set driver_y [expr {$pin_y + $inward * 2.0}]
-        [lindex $slice_pins $slice] connect [add_buffer clock_slice_$slice $trunk_buffer $pin_x $driver_y $column_net]
+        [lindex $slice_pins $slice] connect [add_buffer clock_slice_$slice $trunk_buffer $x $driver_y $column_net]
 
         set pins [lindex $edge_pins $slice]
         if {![llength $pins]} continue
@@ -233,9 +280,11 @@ read_sdc $sdc_files(func)
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 proc route_clock {} {
     global route_global_options
+    set start [clock seconds]
     detailed_placement
     global_route {*}$route_global_options
     estimate_parasitics -global_routing
+    puts "clock route: [expr {[clock seconds] - $start}] s"
 }
 route_clock
 
@@ -330,12 +379,15 @@ proc slice_pin_arrivals {} {
 
 # Delay buffers for a lack of arrival. A long chain can come out a few ps a step slower than the nominal
 # step, so the first round of a chain of two or more leaves a margin that later rounds fill.
-proc steps {lacking round} {
+proc steps {lacking round {step ""}} {
     global delay_step_ps
-    if {$round == 0 && $lacking >= 2.3 * $delay_step_ps} {
-        return [expr {int(floor($lacking / (1.15 * $delay_step_ps)))}]
+    if {$step eq ""} {
+        set step $delay_step_ps
     }
-    return [expr {max(0, int(floor($lacking / $delay_step_ps + 0.5)))}]
+    if {$round == 0 && $lacking >= 2.3 * $step} {
+        return [expr {int(floor($lacking / (1.15 * $step)))}]
+    }
+    return [expr {max(0, int(floor($lacking / $step + 0.5)))}]
 }
 
 # Inserts count delay buffers ahead of a clock pin, one after another toward its driver.
@@ -679,7 +731,7 @@ puts [format "slice tree %.1f ps from its clock pin" $slice_tree_ps]
 for {set round 0} {$round < 3} {incr round} {
     set slices [expr {[mean [slice_pin_arrivals]] + $slice_tree_ps}]
     set top [mean [register_arrivals clk]]
-    set count [steps [expr {abs($slices - $top)}] $round]
+    set count [steps [expr {abs($slices - $top)}] $round $balance_step_ps]
     puts [format "balance round %d: slice registers %.1f ps, top registers %.1f ps, %d buffers" $round \
         $slices $top $count]
     if {!$count} break
@@ -752,7 +804,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The repairs below would swap the tree's buffers to faster flavors and shift the balance, so every cell
+# The repairs below would swap the tree's buffers to faster flavors and shift the balance, so every buffer
 # that carries the clock on is left untouched.
 set tree_cells {}
 set queue [list $clock_net]
@@ -762,7 +814,9 @@ while {[llength $queue]} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm getIoType] ne "INPUT" || ![is_tree_cell $inst]} continue
-        lappend tree_cells [$inst getName]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend tree_cells $inst
+        }
         foreach output [$inst getITerms] {
             if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
@@ -770,7 +824,13 @@ while {[llength $queue]} {
         }
     }
 }
-set_dont_touch [get_cells $tree_cells]
+# The mark is set on the database instances: set_dont_touch took the names as patterns, and found none of
+# the 950 cells whose names hold escaped brackets (STA-0349, run R26), so the repairs could resize them.
+# The clock gates stay free, since repair_design cannot buffer a gate's enable net while the gate is kept
+# (RSZ-3006, run R26).
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
 puts "clock tree cells kept: [llength $tree_cells]"
 write_db $results/4_cts_tree.odb
 
@@ -780,10 +840,14 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin_ps
+estimate_parasitics -placement
+repair_design
 
 # The tree's cells are released again, since global_connect passes over a cell that is kept and would
 # leave it without supplies.
-unset_dont_touch [get_cells $tree_cells]
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 global_connect

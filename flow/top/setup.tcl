@@ -151,6 +151,12 @@ set clock_cluster_size 12
 set clock_cluster_diameter 20
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step_ps 20.0
+# A delay buffer ahead of the register tree's root or a slice driver drives a 12x buffer's input, and one
+# such buffer moved the registers 27 to 30 ps on global routes in run R25; at the 20 ps step the balance
+# overshot by 13 to 15 ps each round and went on adding buffers.
+set balance_step_ps 28.0
+# The column buffers' clearance from the spine's M7 straps.
+set trunk_strap_clearance 1.0
 set lockup_buffer BUFx2_ASAP7_75t_SL
 set control_reach_um 60.0
 set leaf_reach_um 30.0
@@ -166,7 +172,10 @@ set insertion_budget_ps 595
 # TIMING REPAIR
 # Setup repair stops after a bounded effort, because the spine's longest paths need more than sizing.
 set hold_margin_ps 8
-set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000}
+# It keeps the placement's and repair_design's buffers too: allowed to remove them at the tree stage, it took
+# 109 out and left the broadcast of tgt_coord[6] to the east slices with 732 ps of slew and 243 ps of wire
+# delay into u_slice7 (run R26, -141.2 ps).
+set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000 -skip_buffer_removal}
 # Setup repair on global routes keeps the repeaters of the spine nets. Allowed to remove buffers, it took
 # 361 of them out in a trial and left a 1.9 ns unbuffered wire into slice 3 (WNS -141 ps before the repair,
 # -1,793 ps after it).

@@ -1,8 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import re
 from pathlib import Path
 
-FACE_WIDTH = 128
+# The face width comes from the RTL package. A fixed 128 stood here after the package moved to 64, and a
+# top synthesized against the stand-in (run R25) connected 128 bits to each slice's 64-bit response ports,
+# so the layout left rsp_out_data undriven and rsp_in_data tied (sign-off structure and equiv, run R26).
+PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "sgw_pkg.sv"
+_match = re.search(r"parameter\s+int\s+FACE_WIDTH\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+if _match is None:
+    raise SystemExit(f"no FACE_WIDTH parameter in {PACKAGE}")
+FACE_WIDTH = int(_match.group(1))
 WIDTH = 184.032
 HEIGHT = 105.84
 

@@ -85,10 +85,107 @@ if {[info exists place_beside_pins]} {
     }
 }
 
+# GROUPS HELD IN PLACE
+# A level can hold the registers and clock gates of a group (place_groups in its setup: a name pattern,
+# the center x and y of a region in um, and its width and height), for a stage whose place the level's
+# plan decides. They stand fixed at the region's center during global placement, like the cells above,
+# and are legalized inside the region; the group's logic follows them.
+if {[info exists place_groups]} {
+    foreach {pattern x y width height} $place_groups {
+        set center_x [ord::microns_to_dbu $x]
+        set center_y [ord::microns_to_dbu $y]
+        set half_w [expr {[ord::microns_to_dbu $width] / 2}]
+        set half_h [expr {[ord::microns_to_dbu $height] / 2}]
+        set region [odb::dbRegion_create $block group_[regsub -all {[^A-Za-z0-9]+} $pattern _]]
+        odb::dbBox_create $region [expr {$center_x - $half_w}] [expr {$center_y - $half_h}] \
+            [expr {$center_x + $half_w}] [expr {$center_y + $half_h}]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+            $region addInst $inst
+            $inst setLocation $center_x $center_y
+            $inst setPlacementStatus FIRM
+            lappend held_cells $inst
+            incr count
+        }
+        if {!$count} {
+            error "place_groups: no register or clock gate matches $pattern"
+        }
+        puts "$pattern: $count registers and clock gates held at ($x, $y) um"
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $held_cells {
     $inst setPlacementStatus PLACED
+}
+
+# LOGIC CONES BESIDE THEIR REGISTERS
+# A level can name groups of registers and clock gates (place_cone_groups in its setup, name patterns)
+# whose input logic belongs beside them: the combinational cells that feed their data and enable pins,
+# back to the nearest register, port or macro and at most place_cone_depth cells deep, move to the
+# centroid of the group. Global placement strung such a cone between a port and a register far away, so
+# that the port's path crossed the die and came back.
+proc is_state_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]}]
+}
+if {[info exists place_cone_groups]} {
+    foreach pattern $place_cone_groups {
+        set members {}
+        set sum_x 0
+        set sum_y 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [is_state_cell $inst] && ![[$inst getMaster] isBlock]} {
+                lappend members $inst
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {![llength $members]} {
+            error "place_cone_groups: no register or clock gate matches $pattern"
+        }
+        set center_x [expr {$sum_x / [llength $members]}]
+        set center_y [expr {$sum_y / [llength $members]}]
+        set queue {}
+        foreach inst $members {
+            foreach name {D ENA} {
+                set iterm [$inst findITerm $name]
+                if {$iterm ne "NULL"} {
+                    lappend queue [list $iterm 0]
+                }
+            }
+        }
+        array unset cone
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] iterm depth
+            set queue [lrange $queue 1 end]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                if {[$driver getIoType] ne "OUTPUT"} continue
+                set cell [$driver getInst]
+                if {[is_state_cell $cell] || [info exists cone([$cell getName])]} continue
+                if {[$cell getPlacementStatus] ne "PLACED"} continue
+                set cone([$cell getName]) $cell
+                if {$depth + 1 < $place_cone_depth} {
+                    foreach input [$cell getITerms] {
+                        if {[$input getIoType] eq "INPUT"} {
+                            lappend queue [list $input [expr {$depth + 1}]]
+                        }
+                    }
+                }
+            }
+        }
+        foreach name [array names cone] {
+            $cone($name) setLocation $center_x $center_y
+        }
+        puts [format "%s: %d logic cells moved beside %d registers and gates at (%.1f, %.1f) um" $pattern \
+            [array size cone] [llength $members] [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
+    }
 }
 
 # SCAN CHAINS

@@ -41,7 +41,15 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -decreasing -index 1 $flops]
 set band_length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 
+# A control register is clocked behind the divider's gate (the first entry of scan_exempt).
+set divider_clock [[[$block findInst [lindex $scan_exempt 0]] findITerm GCLK] getNet]
+proc is_control_flop {inst} {
+    global divider_clock
+    return [expr {[[$inst findITerm CLK] getNet] eq $divider_clock}]
+}
+
 set lockups 0
+set moved_ahead 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set row [expr {$chain / 8}]
     set slice_chain [expr {$chain % 8}]
@@ -59,6 +67,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set half [expr {[llength $band] / 2}]
     set order [concat [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] \
         [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
+
+    # A band's first flop takes scan_in, whose timing counts from the core clock's mean arrival. The
+    # control registers behind the divider's gate stand at the west edge, so bands began with one, which
+    # the clock reaches about 100 ps later than the core's: scan_in[8] into u_axil.reg_write_addr[9]/SI
+    # missed hold by 79.3 ps at SS (run R26), and the repairs left it, since with both corners loaded
+    # they read its setup as failing. The first core flop of the band moves ahead of them.
+    set leading 0
+    while {$leading < [llength $order] && [is_control_flop [lindex $order $leading 2]]} {
+        incr leading
+    }
+    if {$leading > 0 && $leading < [llength $order]} {
+        set order [concat [list [lindex $order $leading]] [lreplace $order $leading $leading]]
+        incr moved_ahead
+    }
 
     set first_slice [$block findInst u_slice[expr {4 * $row}]]
     set slice_input [$first_slice findITerm scan_in\[$slice_chain\]]
@@ -78,3 +100,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr lockups
 }
 puts "scan chains: $scan_chains, top segments of up to $band_length flops, $lockups lockup latches"
+puts "scan chains: $moved_ahead segments begin with a core flop ahead of control registers"

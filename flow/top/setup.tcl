@@ -121,6 +121,20 @@ for {set s 0} {$s < 8} {incr s} {
 }
 set place_beside_reach 5.0
 set place_beside_depth 4.0
+# The dispatcher's two stages are held in regions of about 40 x 40 um, at places set in the frozen
+# outline. The spine stage drives the target pins of all eight slices and stands at the die center:
+# left free, placement put it at x 101 to 120 um beside the target ports (run R26), so that the ready of
+# u_slice7 ran 640 um to its clock gates and setup missed by 76 ps on global routes. The port stage takes
+# the target ports and stands beside them on the west edge: with only the spine stage held (run R27),
+# placement pulled the port stage's registers to the center too, except its ready, and tgt_valid ran to
+# x 254 um and back into u_dispatch.u_port.ready (-131.0 ps on global routes). The port stage's input logic
+# stays beside its registers.
+set place_groups {
+    u_dispatch.u_spine.* 432.864 174.015 40.0 40.0
+    u_dispatch.u_port.* 22.0 198.0 40.0 36.0
+}
+set place_cone_groups {u_dispatch.u_port.*}
+set place_cone_depth 8
 
 set scan_chains 16
 set scan_enable_port scan_en

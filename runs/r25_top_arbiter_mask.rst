@@ -1,6 +1,10 @@
 R25: the top with the arbiters' pointer kept as a mask
 ======================================================
 
+Note added with run R26: this run's synthesis took the slice stand-in, whose response ports were still
+128 bits wide, so its netlist left each slice's ``rsp_out_data`` undriven and ``rsp_in_data`` tied. The
+placement figures below leave out the response data paths (``r26_top_tree_columns.rst``).
+
 R21 and R23 found the top's worst setup path starting at the request crossbar's destination arbiter:
 
 ::

@@ -260,7 +260,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r24_slice_slew_recheck.rst``
    * - R25
      - top
-     - placement with the arbiters' pointer kept as a mask, on slice views of R24's first detailed route; tree stage stopped
+     - placement with the arbiters' pointer kept as a mask, on slice views of R24's first detailed route; tree stage stopped; its synthesis took the slice stand-in with 128-bit response ports (defective netlist, found in R26)
      - -9.0 (placement)
      - -10.2
      - not run
@@ -268,3 +268,23 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 68.8% of the top's rows
      - ``r25_top_arbiter_mask.rst``
+   * - R26
+     - top
+     - R25's placement through the tree stage (columns clear of the M7 straps), routing, ECO, flavor swaps and sign-off; SIGNOFF FAIL on the defective netlist (response data open)
+     - -4.4 (extracted, final)
+     - -13.2
+     - -63.1 func SS, ``scan_in[8]`` into a ``clk_ctl`` register
+     - 0
+     - 0 router violations
+     - 69.1% of the top's rows
+     - ``r26_top_tree_columns.rst``
+   * - R27
+     - top
+     - trial on R25's netlist: placement with the spine stage held at the die center, tree stage, global route
+     - -131.0 (global route)
+     - -1,183.4
+     - not judged
+     - 0
+     - not run
+     - 68.8% of the top's rows
+     - ``r26_top_tree_columns.rst``

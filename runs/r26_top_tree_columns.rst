@@ -241,3 +241,44 @@ stage's register captures on its early arrival (474 ps), so the path has about 4
 The register tree came out about 70 ps slower at the trim than in R26 on the same tree settings, for a
 cause not yet read; the balance then delayed the slice branches by two buffers (slice pins 352.9 to
 356.6 ps against the trunk's 340 ps share).
+
+Run R27b: the scan segments' first flop
+---------------------------------------
+
+R27b repeated R27's placement with each top scan segment beginning with a core flop (5 or 6 of the 16
+segments had begun with a ``clk_ctl`` register), on R25's netlist. Its tree stage ended hold repair at
+-12.6 ps (worst ``u_slice4/win_ready``), where R26's ended at -226.0 ps on ``scan_in[8]``; it inserted
+6,133 hold buffers (R26: 5,086).
+
+Run R29: the top from synthesis
+-------------------------------
+
+R29 rebuilt the top from synthesis with the flow of commit ``e358785`` (the stand-in no longer in play:
+R24's slice views stood in the build folder before synthesis) and four threads. Synthesis connects 64 bits
+to each slice's response ports. Placement held the spine stage (116 registers and gates) at the die
+center and the port stage (102) at the target ports, and moved 149 logic cells of the port stage's input
+cones beside it; 5 scan segments now begin with a core flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement, SS, ideal clocks
+     - R25 (defective netlist)
+     - R29
+   * - setup WNS / TNS
+     - -9.0 / -10.2 ps
+     - -159.2 / -159.2 ps, one endpoint
+   * - worst path
+     - ``u_dispatch.u_spine.out_data[6]`` to ``u_slice7``
+     - ``dispatch_rst_n`` to the output ``tgt_ready``
+   * - next worst
+     - 
+     - +1.1 ps, the request crossbar's ``out_valid[7]``
+   * - utilization
+     - 68.8%
+     - 69.0%
+
+The one failing path runs from the dispatcher's reset branch register to ``tgt_ready``, which is the port
+stage's ready and-ed with that reset. The register was left free, and placement put it away from the port
+stage on the west edge; holding it beside the port stage is the next change. The run went on to its tree
+stage and global route, which had not ended when this record was written.

@@ -288,3 +288,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 68.8% of the top's rows
      - ``r26_top_tree_columns.rst``
+   * - R29
+     - top
+     - from synthesis with the corrected stand-in, the dispatcher's stages held in place and the scan segments' first flop (flow of commit ``e358785``); placement
+     - -159.2 (placement)
+     - -159.2
+     - not run
+     - not run
+     - not run
+     - 69.0% of the top's rows
+     - ``r26_top_tree_columns.rst``

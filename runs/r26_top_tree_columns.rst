@@ -280,5 +280,11 @@ cones beside it; 5 scan segments now begin with a core flop.
 
 The one failing path runs from the dispatcher's reset branch register to ``tgt_ready``, which is the port
 stage's ready and-ed with that reset. The register was left free, and placement put it away from the port
-stage on the west edge; holding it beside the port stage is the next change. The run went on to its tree
-stage and global route, which had not ended when this record was written.
+stage on the west edge; holding it beside the port stage is the next change.
+
+R29's tree stage (23 minutes on four threads) put the slice pins at 349.8 to 353.8 ps (the trunk's share is
+340 ps), the top's ``clk`` registers at 531.6 / 546.2 / 564.3 ps (min / mean / max) and the ``clk_ctl``
+registers at 543.5 to 548.7 ps, on global routes. After its repairs setup read -153.7 ps on the same single
+endpoint (``tgt_ready``), and hold repair ended at -20.8 ps (``u_slice4/win_ready``) with 4,995 hold
+buffers; the ``scan_in`` paths into ``clk_ctl`` registers no longer lead. Its global route had not ended
+when this record was written.

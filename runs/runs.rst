@@ -290,10 +290,10 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r26_top_tree_columns.rst``
    * - R29
      - top
-     - from synthesis with the corrected stand-in, the dispatcher's stages held in place and the scan segments' first flop (flow of commit ``e358785``); placement
-     - -159.2 (placement)
-     - -159.2
-     - not run
+     - from synthesis with the corrected stand-in, the dispatcher's stages held in place and the scan segments' first flop (flow of commit ``e358785``); placement and tree stage
+     - -153.7 (tree stage, one endpoint)
+     - -153.7 on that endpoint
+     - -20.8 at the tree stage (``u_slice4/win_ready``)
      - not run
      - not run
      - 69.0% of the top's rows

@@ -186,6 +186,10 @@ if {[info exists place_cone_groups]} {
         puts [format "%s: %d logic cells moved beside %d registers and gates at (%.1f, %.1f) um" $pattern \
             [array size cone] [llength $members] [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
     }
+
+    # Repair stacked on one point strung chains of single-load buffers (seven of 17 ps each into the port
+    # stage's skid gate, run R30), so the moved cells are legalized first.
+    detailed_placement
 }
 
 # SCAN CHAINS

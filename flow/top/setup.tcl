@@ -129,10 +129,14 @@ set place_beside_depth 4.0
 # placement pulled the port stage's registers to the center too, except its ready, and tgt_valid ran to
 # x 254 um and back into u_dispatch.u_port.ready (-131.0 ps on global routes). The port stage's input logic
 # stays beside its registers.
-set place_groups {
-    u_dispatch.u_spine.* 432.864 174.015 40.0 40.0
-    u_dispatch.u_port.* 22.0 198.0 40.0 36.0
-}
+# The dispatcher's reset branch register feeds both stages. The output tgt_ready is the port stage's ready
+# and-ed with it, and the spine stage's in_ready, and-ed with it at the center, comes back into the port
+# stage's clock gates. Left free near the center it missed by 159.2 ps into tgt_ready (run R29), and held at
+# the port stage by 15.1 ps into the port stage's gates (run R30), so it stands midway between the stages.
+set place_groups [list \
+    u_dispatch.u_spine.* 432.864 174.015 40.0 40.0 \
+    u_dispatch.u_port.* 22.0 198.0 40.0 36.0 \
+    dispatch_rst_n [expr {(22.0 + 432.864) / 2}] 186.0 40.0 36.0]
 set place_cone_groups {u_dispatch.u_port.*}
 set place_cone_depth 8
 

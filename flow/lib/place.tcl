@@ -132,6 +132,9 @@ proc is_state_cell {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]}]
 }
+proc is_buffer_cell {inst} {
+    return [regexp {^BUFx} [[$inst getMaster] getName]]
+}
 if {[info exists place_cone_groups]} {
     foreach pattern $place_cone_groups {
         set members {}
@@ -171,24 +174,44 @@ if {[info exists place_cone_groups]} {
                 if {[is_state_cell $cell] || [info exists cone([$cell getName])]} continue
                 if {[$cell getPlacementStatus] ne "PLACED"} continue
                 set cone([$cell getName]) $cell
-                if {$depth + 1 < $place_cone_depth} {
+                set next_depth [expr {[is_buffer_cell $cell] ? $depth : $depth + 1}]
+                if {$next_depth < $place_cone_depth} {
                     foreach input [$cell getITerms] {
                         if {[$input getIoType] eq "INPUT"} {
-                            lappend queue [list $input [expr {$depth + 1}]]
+                            lappend queue [list $input $next_depth]
                         }
                     }
                 }
             }
         }
+
+        # The timing-driven placement keeps the repeaters that it put on the cone's long wires. Moved with
+        # the cone they became chains of single-load buffers on one spot (six to seven of 17 ps each into
+        # the port stage's clock gates, runs R30 and R31), so they are taken out, and count for no depth.
+        set repeaters {}
         foreach name [array names cone] {
-            $cone($name) setLocation $center_x $center_y
+            if {[is_buffer_cell $cone($name)]} {
+                lappend repeaters $name
+                unset cone($name)
+            } else {
+                $cone($name) setLocation $center_x $center_y
+            }
         }
-        puts [format "%s: %d logic cells moved beside %d registers and gates at (%.1f, %.1f) um" $pattern \
-            [array size cone] [llength $members] [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
+        # remove_buffers takes out every buffer when a name matches nothing, so the count is checked.
+        if {[llength $repeaters]} {
+            set buffers_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUFx}]]
+            remove_buffers {*}$repeaters
+            set buffers_after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUFx}]]
+            if {$buffers_before - $buffers_after != [llength $repeaters]} {
+                error "place_cone_groups: remove_buffers took [expr {$buffers_before - $buffers_after}] buffers for [llength $repeaters] repeaters"
+            }
+        }
+        puts [format "%s: %d logic cells moved beside %d registers and gates at (%.1f, %.1f) um, %d repeaters removed" \
+            $pattern [array size cone] [llength $members] [ord::dbu_to_microns $center_x] \
+            [ord::dbu_to_microns $center_y] [llength $repeaters]]
     }
 
-    # Repair stacked on one point strung chains of single-load buffers (seven of 17 ps each into the port
-    # stage's skid gate, run R30), so the moved cells are legalized first.
+    # The moved cells stand on one point, so they are legalized before the repairs.
     detailed_placement
 }
 

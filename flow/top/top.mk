@@ -38,7 +38,7 @@ $(TOP_BUILD)/stamps/floorplan.md5: $(TOP_BUILD)/1_synth.v flow/lib/floorplan.tcl
 $(TOP_BUILD)/stamps/bumps.md5: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/setup.tcl FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_floorplan.odb flow/lib/place.tcl flow/lib/report.tcl $(TOP_FLOW)/scan.tcl \
+$(TOP_BUILD)/stamps/place.md5: $(TOP_BUILD)/2_floorplan.odb flow/lib/place.tcl flow/lib/place_cones.tcl flow/lib/report.tcl $(TOP_FLOW)/scan.tcl \
 		$(TOP_SETUP) FORCE
 	$(update_stamp)
 

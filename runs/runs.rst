@@ -298,3 +298,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 69.0% of the top's rows
      - ``r26_top_tree_columns.rst``
+   * - R30
+     - top
+     - R29's floorplan, the dispatcher's reset branch register held at the port stage; placement, tree stage, global route stopped in its repair
+     - -54.7 (tree stage)
+     - -502.6
+     - +1.2 at the tree stage
+     - not read
+     - not run
+     - 69.0% of the top's rows
+     - ``r31_top_dispatch_reset.rst``

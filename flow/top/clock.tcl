@@ -525,13 +525,20 @@ foreach net [$block getNets] {
 puts "leaf buffers for registers on tree nets: $index"
 
 # A register far from its leaf buffer moves to the nearest leaf buffer of its domain.
+# Only clock pins count and move. Taken on any flop input, the data buffers of the reset tree counted as
+# leaves, and the move joined data pins to other buffers' outputs, two of them to their own (runs R26 and
+# R31: two buffer loops and nine reset branch registers on the wrong nets).
+proc is_register_clock {iterm} {
+    return [expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}]
+}
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} continue
     foreach load [[$output getNet] getITerms] {
-        if {[$load getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        if {[is_register_clock $load]} {
             lassign [$inst getLocation] x y
             lappend leaves [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
                 [domain_root [$inst findITerm A]]]
@@ -543,7 +550,7 @@ set moved 0
 foreach leaf $leaves {
     lassign $leaf inst leaf_x leaf_y root
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load getIoType] ne "INPUT"} continue
+        if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] ne "CLK"} continue
         lassign [[$load getInst] getLocation] x y
         set x [ord::dbu_to_microns $x]
         set y [ord::dbu_to_microns $y]

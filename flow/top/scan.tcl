@@ -48,8 +48,19 @@ proc is_control_flop {inst} {
     return [expr {[[$inst findITerm CLK] getNet] eq $divider_clock}]
 }
 
+proc is_sync_first_stage {inst} {
+    global scan_sync_first_stages
+    foreach pattern $scan_sync_first_stages {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set lockups 0
 set moved_ahead 0
+set moved_back 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set row [expr {$chain / 8}]
     set slice_chain [expr {$chain % 8}]
@@ -82,6 +93,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr moved_ahead
     }
 
+    # A band's last flop also feeds the lockup latch ahead of the first slice, a second load that a
+    # synchronizer's first stage must not have: both reset synchronizers' first stages ended bands 3 and 7
+    # (run R31, crossings). The last flop that is no such stage takes the end of the band.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [is_sync_first_stage [lindex $order $last 2]]} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        incr moved_back
+    }
+
     set first_slice [$block findInst u_slice[expr {4 * $row}]]
     set slice_input [$first_slice findITerm scan_in\[$slice_chain\]]
     set previous [$slice_input getNet]
@@ -101,3 +124,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan chains: $scan_chains, top segments of up to $band_length flops, $lockups lockup latches"
 puts "scan chains: $moved_ahead segments begin with a core flop ahead of control registers"
+puts "scan chains: $moved_back segments end on a flop other than a synchronizer's first stage"

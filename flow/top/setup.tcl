@@ -144,6 +144,7 @@ set scan_chains 16
 set scan_enable_port scan_en
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exempt {u_clk_div.u_gate.u_icg}
+set scan_sync_first_stages {*_reset_sync.first_rst_n}
 # The scan enable reaches the spine's flops and the eight slices' enable pins. Its pins are split into
 # 16 x 4 regions of the core, each with a buffer of its own, ahead of repair, and each region into leaf
 # groups of at most 32 pins.

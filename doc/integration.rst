@@ -10,9 +10,9 @@ Every port, register and transfer rule is given in *Ventoux-SGW ports and regist
 
 The block is not signed off. The slice is signed off on its own (run R24, SIGNOFF PASS). The slice's figures below come from its routed database of run R24, unless
 a figure names another run. The top's come from its routed database of run R15 (on the slice of run R14).
-The top was routed again in run R26 on a netlist whose response data ports were open (the synthesis took a
-stale stand-in of the slice), so its figures are not used here; they will be replaced by those of the
-release run.
+Run R26 routed the top on a netlist whose response data ports were open, so its figures are not used here.
+Run R31 routed the top on a correct netlist; its figures appear under *Open items* and will replace those of
+R15 with the release run.
 
 Hand-off views
 ==============
@@ -374,11 +374,11 @@ Open items
 
 Each miss stands in ``signoff/pending`` with its figure and cause. Those that reach the integrator are:
 
-- setup at the top (-151.9 ps at SS in run R15; -4.4 ps in run R26 without the response data paths) and
-  flat across both levels (-237.1 ps, R15), on the spine paths to the slices at the row ends,
-- hold at the top in function (-158.6 ps at SS in R15, -63.1 ps in R26, from ``scan_in`` into the first
-  flop of a top scan segment) and in shift (-265.5 ps in R15 from ``scan_en``, -63.7 ps in R26 from
-  ``scan_in``); the slice meets hold in both modes (R24),
+- setup at the top is met in both modes at every corner in run R31 (+1.1 ps at SS); flat across both
+  levels it was last read in R15 (-237.1 ps),
+- hold at the top in function (met at SS, -16.6 ps at FF on the ``win*_ready`` inputs into the slices, run
+  R31) and in shift (-21.6 ps at FF from ``s_axil_awaddr`` into the control registers, R31); the slice
+  meets hold in both modes (R24),
 - flat insertion delay of 654.7 ps on ``clk`` and 742.0 ps on ``clk_ctl``, with 300.8 ps of skew on
   ``clk``, against 595 ps, 714 ps and 100 ps,
 - transitions at both levels and the clock trunk layers (see above),

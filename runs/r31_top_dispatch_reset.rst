@@ -157,3 +157,106 @@ R32's tree stage (26 minutes on four threads) put the slice pins at 330.7 to 333
 registers at 512.7 / 529.3 / 545.4 ps. After its repairs the ``clk`` group read -13.1 ps, again from
 ``u_event_counters.event_sum[0]`` into ``event_count[29]``, and the port stage's gates left the list of
 failing paths (R31: -10.6 ps). Hold repair ended at -2.6 ps (R31: -10.6 ps).
+
+R32's global route (50 minutes on four threads, beside other runs) had no overflow. Setup read -133.7 ps
+before repair and -9.5 ps after it in the ``clk`` group (R31: -23.0 ps), from the request crossbar's
+``out_valid[7]`` into ``u_slice7``; the ``clk_ctl`` group read -30.9 ps (R31: -32.4 ps) and hold was met
+(worst +7.6 ps). R32 was not routed in this session.
+
+R31 to GDS
+----------
+
+R31 went on from its global route with seven threads for routing and the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - detailed route
+     - 57 min
+     - 0 violations after the third optimization round
+   * - ECO (hold, slew, full detailed route)
+     - 81 min
+     - 503 hold buffers, 215 slew buffers, 0 router violations; setup -33.1 ps on extracted routes
+   * - flavor swaps
+     - 5 min
+     - 175 cells swapped; setup +1.1 ps
+   * - final
+     - 3 min
+     - setup +1.1 ps, TNS 0, SLVT 9.2% of the top's cells
+
+The worst path after the ECO stage ran from ``u_slice3/stat_bucket_overflow`` (409 ps after the slice's
+clock pin, from the slice's timing view) through ten repeaters, four of them BUFx2 at 80 ps of slew, into
+``u_event_counters.g_event[2].pulse[3]`` on the west side; the flavor swaps closed it. The flow's hold
+report still reads -29.2 ps from ``win2_ready`` into ``u_slice2`` at the fast corner: the input's minimum
+delay counts from the top registers' early clock (253.5 ps), and the slice's window registers capture
+later.
+
+R31's sign-off
+--------------
+
+``signoff run signoff/sgw_top.toml -j 8 --record`` ran on R31's database in a worktree of commit
+``05a20b5`` (so ``lock`` reads N/A), with R24's slice views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R26 (defective netlist)
+     - R31
+   * - setup, worst over modes and corners
+     - -4.4 ps at SS
+     - +1.1 ps at SS (func and shift), met at every corner
+   * - hold, functional mode
+     - -63.1 ps at SS
+     - met at SS (+2.4 ps); -5.0 ps at TT (1 endpoint), -16.6 ps at FF (9 endpoints, ``win*_ready``)
+   * - hold, shift mode
+     - -63.7 ps at SS
+     - -13.9 / -17.8 / -21.6 ps at SS / TT / FF, 39 to 51 endpoints, worst ``s_axil_awaddr[4]`` into
+       ``u_axil.reg_write_addr[2]/D``
+   * - electrical
+     - pass
+     - 3 data pins at FF over 150 ps (150.7 ps at worst, ``_25138_/C1``)
+   * - structure, equiv, rtl
+     - loops and open response ports
+     - 2 buffer loops (``place53682``, ``place53692``), 9 reset branch registers on wrong nets
+   * - power, ir, gatesim
+     - do not build
+     - do not build (the loops)
+   * - crossings
+     - pass
+     - fail: both reset synchronizers' first stages feed a lockup latch
+
+The setup row of ``signoff/pending`` is removed, since nothing fails under it.
+
+Two faults of the flow decide the rest, and both are fixed in the flow, though not yet in a routed top:
+
+- **Buffer loops.** Both loops are already in the tree stage's database. The tree stage moves a register
+  far from its leaf buffer to a nearer leaf of the same domain, and it took as leaves every buffer whose net
+  reaches a flop input, and moved every input on such a net. The core reset's data buffers counted as leaves
+  of one root, traded their loads, and two of them took their own input pins (``place53682`` and
+  ``place53692``, each with A and Y on one net). The same step made the loops of R26. Commit ``6c6d539``
+  takes only clock pins as leaves' loads and moves only clock pins.
+- **Crossings.** The top's scan bands end beside the first slice, where the reset synchronizers stand, and
+  the first stages of both ended bands 3 and 7, so each fed the band's lockup latch as well as its second
+  stage. R32's placement orders the bands the same way. Commit ``9c7de8e`` ends each band on another flop.
+
+The shift-mode hold misses are on registers behind the divider's gate, which the flow's own timer leaves
+untimed in shift mode (the gate's SE is held at 1 and OpenSTA passes no edge through it), so no repair has
+seen them. The functional misses at FF are on the window ready inputs into the slices, whose minimum input
+delay counts from the top registers' early clock while the slices' window registers capture later.
+
+The layout picture of R31 is ``runs/top_route.png`` (slices drawn from the slice's routed database).
+
+Runs R33 to R35
+---------------
+
+- R33 (stopped after placement): R32 with each slice's five event pulse registers held beside the
+  slice's stat pins (``place_beside_pins``). Placement read -14.5 ps from ``u_event_counters.event_sum[5]``
+  into ``event_count[58]``, and the change was not kept.
+- R34 (stopped in its tree stage): R32's placement with the tree stage of commit ``6c6d539``. R32's bands
+  still end on the synchronizers' first stages.
+- R35: from placement with the flow of commit ``9c7de8e``, started at 11:07 and not finished when this was
+  written.

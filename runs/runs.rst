@@ -308,3 +308,33 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 69.0% of the top's rows
      - ``r31_top_dispatch_reset.rst``
+   * - R31
+     - top
+     - R29's floorplan, the reset branch register midway (commit ``05a20b5``); routing, ECO, flavor swaps, GDS and sign-off: SIGNOFF FAIL (buffer loops from the tree stage, crossings, hold)
+     - +1.1 (sign-off, SS)
+     - 0
+     - -16.6 func FF (``win2_ready``), -21.6 shift FF (``s_axil_awaddr[4]``)
+     - 0
+     - 0 router violations
+     - 69.3% of the top's rows
+     - ``r31_top_dispatch_reset.rst``
+   * - R32
+     - top
+     - R31 with the moved cone's repeaters removed (commit ``94e74ed``); placement, tree stage, global route
+     - -9.5 (global route)
+     - -297.6
+     - +7.6 at global route
+     - 0
+     - not run
+     - 69.0% of the top's rows
+     - ``r31_top_dispatch_reset.rst``
+   * - R33
+     - top
+     - trial: R32 with the event pulse registers beside the slices' stat pins; placement, not kept
+     - -14.5 (placement)
+     - -45.3
+     - not judged
+     - not run
+     - not run
+     - 69.0% of the top's rows
+     - ``r31_top_dispatch_reset.rst``

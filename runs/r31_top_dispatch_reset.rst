@@ -248,6 +248,11 @@ untimed in shift mode (the gate's SE is held at 1 and OpenSTA passes no edge thr
 seen them. The functional misses at FF are on the window ready inputs into the slices, whose minimum input
 delay counts from the top registers' early clock while the slices' window registers capture later.
 
+The top's views were written from R31's database by ``flow/lib/views.tcl``, one session a corner: both
+modes' SDC were written, and the fast corner's view stopped on the script's own comparison (``views:
+nominal figures differ from write_timing_model's by up to 163.373 ps``); its cause was not read, and the
+typical and slow views were not written.
+
 The layout picture of R31 is ``runs/top_route.png`` (slices drawn from the slice's routed database).
 
 Runs R33 to R35
@@ -258,5 +263,8 @@ Runs R33 to R35
   into ``event_count[58]``, and the change was not kept.
 - R34 (stopped in its tree stage): R32's placement with the tree stage of commit ``6c6d539``. R32's bands
   still end on the synchronizers' first stages.
-- R35: from placement with the flow of commit ``9c7de8e``, started at 11:07 and not finished when this was
-  written.
+- R35: from placement with the flow of commit ``9c7de8e``. Placement read +0.6 ps with no failing
+  endpoint, two bands took another last flop, and no band ends on a synchronizer's first stage; its tree
+  stage was running when this was written.
+
+R31's LVS passed (7 of 7) and its routing and DRC had not ended when this was written.

@@ -338,3 +338,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 69.0% of the top's rows
      - ``r31_top_dispatch_reset.rst``
+   * - R35
+     - top
+     - from placement with the tree stage's leaf fix and the scan bands' ends (commit ``9c7de8e``); placement, tree stage running
+     - +0.6 (placement)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 69.0% of the top's rows
+     - ``r31_top_dispatch_reset.rst``

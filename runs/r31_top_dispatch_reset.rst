@@ -264,7 +264,11 @@ Runs R33 to R35
 - R34 (stopped in its tree stage): R32's placement with the tree stage of commit ``6c6d539``. R32's bands
   still end on the synchronizers' first stages.
 - R35: from placement with the flow of commit ``9c7de8e``. Placement read +0.6 ps with no failing
-  endpoint, two bands took another last flop, and no band ends on a synchronizer's first stage; its tree
-  stage was running when this was written.
+  endpoint, two bands took another last flop, and no band ends on a synchronizer's first stage. Its tree
+  stage (35 minutes on four threads, beside other runs) moved 42 clock pins between leaves (R31: 77, of
+  which 35 were data pins) and left no buffer loop; slice pins 331.0 ps at most, ``clk`` registers
+  516.5 / 533.9 / 551.8 ps, the ``clk`` group at -14.3 ps (the event counters' adder) and hold at -7.3 ps.
+  Its global route was running when this was written.
 
-R31's LVS passed (7 of 7) and its routing and DRC had not ended when this was written.
+R31's LVS (7 of 7) and routing (6 of 6) passed; its DRC had not ended after 115 minutes when this was
+written.

@@ -1,5 +1,13 @@
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
+
+# In shift mode the divider's gate passes every clk pulse, so clk_ctl is the gate's output at the clk period.
+# It keeps its name, so that the AXI4-Lite ports are timed to the control registers' clock in both modes:
+# against the core clock's mean arrival, their inputs' hold was judged from a reference about 40 ps ahead
+# of the control registers' clock (run R31, 51 endpoints at FF).
+set divider_gate [get_cells -filter "ref_name =~ ICGx*" u_clk_div*]
+create_generated_clock -name clk_ctl -source [get_ports clk] -edges {1 2 3} \
+    [get_pins -of_objects $divider_gate -filter "direction == output"]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -41,6 +49,7 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctl]
 
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in[*]}]
@@ -50,7 +59,8 @@ set_output_delay {*}$core -max 5000 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
 # FUNCTIONAL PORTS
-# The tester drives and samples the functional ports on clk too, with the functional budgets.
+# The tester drives and samples the functional ports with the functional budgets: the streams, the windows
+# and ctl_phase on clk, the AXI4-Lite ports on clk_ctl.
 set stream_inputs [get_ports {tgt_data[*] tgt_valid fill_tdata[*] fill_tlast fill_tvalid}]
 set stream_outputs [get_ports {tgt_ready fill_tready ctl_phase}]
 set_input_delay {*}$core -max 500 $stream_inputs
@@ -69,10 +79,10 @@ set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_ax
     s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay {*}$core -max 1000 $axil_inputs
-set_input_delay {*}$core -min 0 $axil_inputs
-set_output_delay {*}$core -max 1000 $axil_outputs
-set_output_delay {*}$core -min 0 $axil_outputs
+set_input_delay {*}$control -max 1000 $axil_inputs
+set_input_delay {*}$control -min 0 $axil_inputs
+set_output_delay {*}$control -max 1000 $axil_outputs
+set_output_delay {*}$control -min 0 $axil_outputs
 
 # RESETS
 set_input_delay {*}$core 0 [get_ports {rst_n ctl_rst_n}]

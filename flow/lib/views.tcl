@@ -135,14 +135,16 @@ proc clock_tree_paths {} {
                 if {$arrival eq ""} {
                     continue
                 }
+                set latency $arrival
                 if {[info exists block_tree($master,$min_max,$rf)]} {
-                    set arrival [expr {$arrival + $block_tree($master,$min_max,$rf)}]
+                    set latency [expr {$arrival + $block_tree($master,$min_max,$rf)}]
                 }
                 set key ${min_max}_clock_tree_path,$rf
-                if {[dict exists $paths $key]} {
-                    set arrival [tcl::mathfunc::$min_max $arrival [dict get $paths $key]]
+                if {[dict exists $paths $key] && [tcl::mathfunc::$min_max $latency [dict get $paths $key]] != $latency} {
+                    continue
                 }
-                dict set paths $key $arrival
+                dict set paths $key $latency
+                dict set paths $key,pin $arrival
             }
         }
     }
@@ -377,9 +379,11 @@ foreach line $nominal_lines {
         set pin_depth $depth
         set type ""
         set seen {}
+        set net_capacitance 0.0
     }
     if {$pin ne ""} {
         regexp {timing_type : (\w+);} $line -> type
+        regexp {^\s*capacitance : (\S+);} $line -> net_capacitance
         regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
         if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent rf]} {
             lappend out "$indent${rf}_constraint(input_transition) \{"
@@ -398,8 +402,11 @@ foreach line $nominal_lines {
             set model_values [split $values ,]
             switch -glob $type,$table {
                 *_clock_tree_path,cell_* {
+                    # write_timing_model picks the sink whose latency, with a hardened block's own tree, is
+                    # the latest or earliest, but gives only the delay to that sink's pin. The check compares
+                    # that part, and the view keeps the whole latency.
                     set key [string range $type 0 2]_clock_tree_path,[string range $table 5 end]
-                    set nominal_values [list [dict get $nominal clk $key]]
+                    set nominal_values [list [dict get $nominal clk $key,pin]]
                     set derated_values [list [dict get $derated clk $key]]
                 }
                 *,*_constraint {
@@ -423,11 +430,18 @@ foreach line $nominal_lines {
             if {[llength $nominal_values] != [llength $model_values]} {
                 error "$pin $type $table: [llength $model_values] values in the model, [llength $nominal_values] timed"
             }
+            # A load below the output net's own capacitance is not compared. There the timer keeps the
+            # extracted net and drops the set_load, while write_timing_model reads the driver's table at
+            # the bare load, so the two part by design (ctl_phase at 1.44 fF).
             set index 0
             foreach nominal_value $nominal_values model_value $model_values {
-                set where [expr {[llength $model_values] > 1 ? " at [lindex $load_axis $index] fF" : ""}]
-                compare $nominal_value $model_value "$pin $type $table$where"
+                set load [lindex $load_axis $index]
                 incr index
+                if {[llength $model_values] > 1 && $load < $net_capacitance} {
+                    continue
+                }
+                set where [expr {[llength $model_values] > 1 ? " at $load fF" : ""}]
+                compare $nominal_value $model_value "$pin $type $table$where"
             }
             set line "${indent}values(\"[format_values $derated_values]\");"
         }

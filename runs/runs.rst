@@ -348,3 +348,33 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 69.0% of the top's rows
      - ``r31_top_dispatch_reset.rst``
+   * - R36
+     - top
+     - sign-off checks slack, clocks, sdc, constrained, crossings and exceptions on R31's database with the shift SDC of commit ``818b3b1``
+     - met (as R31)
+     - 0
+     - shift: met at SS, -5.0 TT and -16.6 FF (the functional mode's paths)
+     - n/a
+     - n/a
+     - as R31
+     - ``r36_top_port_references.rst``
+   * - R37
+     - top
+     - trial: delay cells ahead of the window ready port buffers on R31's flavor-swapped database, constraints read after extraction; stopped in the detailed route, which routed everything again
+     - +18.4 to +24.0 on ``u_slice*/win_ready`` before routing
+     - not read
+     - +5.0 to +8.2 at ``u_slice*/win_ready`` before routing
+     - not read
+     - not run
+     - as R31
+     - ``r36_top_port_references.rst``
+   * - R38
+     - top
+     - timing views of R31's database with the views script of commit ``dfbcfc6``, fast and slow corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R31
+     - ``r36_top_port_references.rst``

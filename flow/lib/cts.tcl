@@ -89,10 +89,11 @@ foreach term $macro_clock_pins {
 }
 
 # PROPAGATED CLOCK
-# Port budgets count from the built tree's mean arrival, so the constraints are read again.
+# Port budgets count from the built tree's mean arrival, so the constraints are read again, on the tree's
+# parasitics.
 set ::clock_tree_built 1
-read_sdc $sdc_files(func)
 estimate_parasitics -placement
+read_sdc $sdc_files(func)
 repair_design
 detailed_placement
 

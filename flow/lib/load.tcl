@@ -26,19 +26,55 @@ if {[info exists stage_input]} {
     link_design $design
 }
 
-# CONSTRAINTS
-set mode [lindex $sdc_modes 0]
-if {[info exists ::env(FLOW_MODE)]} {
-    set mode $::env(FLOW_MODE)
-}
-read_sdc $sdc_files($mode)
-
 # PARASITIC ESTIMATES
 source $platform/setRC.tcl
 source $clock_layer_rules
 if {[info exists stage_input]} {
     set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 }
+
+# ROUTED PARASITICS
+# The technology LEF gives the cuts no resistance, so they take the platform's via figures first, which
+# setRC.tcl gives in kilohms. The kit has one set of extraction rules for every corner. The extraction
+# annotates one corner only, so the SPEF is written and read back to annotate all of them.
+proc extract_routed {spef} {
+    global platform extraction_rules
+    foreach line [split [exec cat $platform/setRC.tcl] \n] {
+        if {[regexp {set_layer_rc -via (V[0-9]) -resistance (\S+)} $line -> via kilohms]} {
+            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+        }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# CONSTRAINTS
+set mode [lindex $sdc_modes 0]
+if {[info exists ::env(FLOW_MODE)]} {
+    set mode $::env(FLOW_MODE)
+}
+# The port delays take their reference register from the clock arrivals at the moment the SDC is read. Once
+# the tree is built, the database's parasitics therefore come first, extracted where it is routed and
+# estimated where it is placed, so that the flow picks the register that sign-off picks on the extracted
+# layout. Read before them, the reference made the flow see the window ready inputs' hold 5 to 19 ps away
+# from sign-off (run R36).
+if {[info exists stage_input] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        extract_routed $results/[file rootname $stage_input]_constraints.spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+read_sdc $sdc_files($mode)
 
 # DONT USE
 foreach pattern $dont_use {
@@ -73,19 +109,3 @@ proc read_mode {mode} {
     }
 }
 
-# ROUTED PARASITICS
-# The technology LEF gives the cuts no resistance, so they take the platform's via figures first, which
-# setRC.tcl gives in kilohms. The kit has one set of extraction rules for every corner. The extraction
-# annotates one corner only, so the SPEF is written and read back to annotate all of them.
-proc extract_routed {spef} {
-    global platform extraction_rules
-    foreach line [split [exec cat $platform/setRC.tcl] \n] {
-        if {[regexp {set_layer_rc -via (V[0-9]) -resistance (\S+)} $line -> via kilohms]} {
-            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-        }
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $spef
-    read_spef $spef
-}

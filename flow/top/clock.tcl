@@ -270,7 +270,6 @@ foreach net [$block getNets] {
 # CONSTRAINTS WITH THE TREE
 detailed_placement
 set ::clock_tree_built 1
-read_sdc $sdc_files(func)
 
 # PARASITICS
 # The tree is balanced on global routes with the route stage's settings. Placement estimates put the
@@ -287,6 +286,10 @@ proc route_clock {} {
     puts "clock route: [expr {[clock seconds] - $start}] s"
 }
 route_clock
+
+# The constraints are read again on the tree's global routes, so that the port delays count from the
+# register that sign-off finds at the mean arrival.
+read_sdc $sdc_files(func)
 
 # ARRIVALS
 # Every figure here is the late arrival of the rising edge at the slow corner, with the derates, which is

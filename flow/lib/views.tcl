@@ -55,6 +55,9 @@ set nominal_lines [split [read $channel] \n]
 close $channel
 file delete $nominal_lib
 
+# write_timing_model gives each output the load axis of its driver's table, so outputs on different cells
+# have different axes (tgt_ready on a BUFx6f from 2.88 fF, run R35). The outputs are timed at every load of
+# every axis, and each table is compared and written at its own loads.
 set load_axis {}
 foreach line $nominal_lines {
     if {[regexp {index_1\("([^"]+)"\)} $line -> values]} {
@@ -384,7 +387,15 @@ foreach line $nominal_lines {
     if {$pin ne ""} {
         regexp {timing_type : (\w+);} $line -> type
         regexp {^\s*capacitance : (\S+);} $line -> net_capacitance
-        regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        if {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+            set table_loads {}
+        }
+        if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> loads]} {
+            set table_loads {}
+            foreach load [split $loads ,] {
+                lappend table_loads [string trim $load]
+            }
+        }
         if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent rf]} {
             lappend out "$indent${rf}_constraint(input_transition) \{"
             set line "$indent  index_1(\"[format_values $input_transitions]\");"
@@ -419,8 +430,13 @@ foreach line $nominal_lines {
                     dict set seen $type 1
                 }
                 rising_edge,* {
-                    set nominal_values [dict get $nominal $pin $table]
-                    set derated_values [dict get $derated $pin $table]
+                    set nominal_values {}
+                    set derated_values {}
+                    foreach load $table_loads {
+                        set index [lsearch -exact -real $load_axis $load]
+                        lappend nominal_values [lindex [dict get $nominal $pin $table] $index]
+                        lappend derated_values [lindex [dict get $derated $pin $table] $index]
+                    }
                     dict set seen rising_edge 1
                 }
                 default {
@@ -433,10 +449,7 @@ foreach line $nominal_lines {
             # A load below the output net's own capacitance is not compared. There the timer keeps the
             # extracted net and drops the set_load, while write_timing_model reads the driver's table at
             # the bare load, so the two part by design (ctl_phase at 1.44 fF).
-            set index 0
-            foreach nominal_value $nominal_values model_value $model_values {
-                set load [lindex $load_axis $index]
-                incr index
+            foreach nominal_value $nominal_values model_value $model_values load $table_loads {
                 if {[llength $model_values] > 1 && $load < $net_capacitance} {
                     continue
                 }

@@ -9,9 +9,23 @@ set corner $::env(FLAT_CORNER)
 if {![info exists kit_libs($corner)]} {
     error "no corner $corner in the kit"
 }
+# The clock gates' clock arcs hold the condition ENA + !ENA * SE, which the timer cannot decide while ENA is
+# free, so with scan_mode held at 1 it drops the arc and the registers behind a gate lose their clock (shift
+# hold -223.2 ps from clk_ctl registers into clk registers, run R39). Sign-off times the gates without the
+# condition, and so do these copies.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
 foreach library [concat $kit_libs($corner) $sram_libs] {
     if {![file exists $library]} {
         error "no Liberty file $library"
+    }
+    set channel [open $library r]
+    set text [read $channel]
+    close $channel
+    if {[string first $gate_condition $text] >= 0} {
+        set library [file rootname $figures]_[file tail $library]
+        set channel [open $library w]
+        puts -nonewline $channel [string map [list $gate_condition {}] $text]
+        close $channel
     }
     read_liberty $library
 }

@@ -340,14 +340,14 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r31_top_dispatch_reset.rst``
    * - R35
      - top
-     - from placement with the tree stage's leaf fix and the scan bands' ends (commit ``9c7de8e``); placement, tree stage running
-     - +0.6 (placement)
+     - from placement with the tree stage's leaf fix and the scan bands' ends (commit ``9c7de8e``); routing, ECO, flavor swaps, GDS; sign-off stopped after its slack check
+     - -30.6 (sign-off, SS, ``tgt_valid``)
+     - -34.3
+     - met (+0.4 at FF)
      - 0
-     - not judged
-     - not run
-     - not run
-     - 69.0% of the top's rows
-     - ``r31_top_dispatch_reset.rst``
+     - 0 router violations
+     - 69.2% of the top's rows
+     - ``r39_top_constraint_order.rst``
    * - R36
      - top
      - sign-off checks slack, clocks, sdc, constrained, crossings and exceptions on R31's database with the shift SDC of commit ``818b3b1``
@@ -378,3 +378,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - n/a
      - as R31
      - ``r36_top_port_references.rst``
+   * - R39
+     - top
+     - R35's ECO database through flavor swaps and final again with the constraints read after the parasitics (commit ``49722cf``); GDS and sign-off
+     - -3.8 (sign-off, SS, ``win3_ready``)
+     - -3.8
+     - met (+0.4 at FF)
+     - 0
+     - see record
+     - 69.2% of the top's rows
+     - ``r39_top_constraint_order.rst``

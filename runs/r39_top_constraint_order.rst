@@ -1,0 +1,107 @@
+R35 and R39: the top routed with both tree fixes, and the constraints read after the parasitics
+=============================================================================================
+
+R35 rebuilt the top from placement on R29's floorplan with the flow of commit ``9c7de8e``: the tree stage
+moves only clock pins between leaf buffers (commit ``6c6d539``), and no top scan band ends on a reset
+synchronizer's first stage. It was routed with 7 threads and taken through the ECO stage, flavor swaps,
+fill and GDS. R39 took R35's ECO database through the flavor-swap and final stages again with commit
+``49722cf``, which reads the constraints after the parasitics.
+
+R35
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow figures, SS)
+     - R31
+     - R35
+   * - placement, setup WNS
+     - +0.6 ps
+     - +0.6 ps
+   * - tree stage, slice pins / clk registers
+     - 331.2 to 333.8 / 512.9 to 548.7 ps
+     - 330.1 to 333.0 / 516.5 to 551.8 ps
+   * - global route after repair, setup WNS
+     - -23.0 ps
+     - -34.9 ps, 0 overflow
+   * - detailed route
+     - 57 min, 0 violations
+     - 43 min, 0 violations
+   * - ECO stage, setup WNS
+     - -33.1 ps
+     - -42.3 ps (``u_slice3`` stat pulse into the event counters)
+   * - flavor swaps
+     - 175 cells, +1.1 ps
+     - 169 cells, 27 slower for hold, +1.3 ps
+
+R35's sign-off (``signoff run signoff/sgw_top.toml -j 8 --record``) was stopped after its slack check,
+once that had shown the cause below. By then structure, equiv, rtl and crossings passed apart from their
+stale pending rows, so the buffer loops and the scan bands' ends are gone. Hold was met in both modes at
+every corner (+0.4 ps at FF), and no pin was over the slew limit. Setup missed in the functional mode at SS:
+
+::
+
+    fail setup/func/SS: -0.030556 ns (at least 0), tgt_valid to u_dispatch.u_port.ready/D;
+         2 of 14745 endpoints miss, by 0.03432 ns in all
+
+The path holds five hold buffers (``hold64494``, ``hold64495``, ``hold66316``, ``hold62482``, ``hold66317``),
+which the flow's repairs had added against a port reference that its own stages picked before any
+parasitics were loaded (run R36). The final stage, which picked yet another register, read the same path at
+-58.8 ps, and the flavor-swap stage, one session earlier, did not list it.
+
+The constraints after the parasitics
+------------------------------------
+
+Commit ``49722cf`` makes every stage that loads a database with a built tree extract it (routed) or estimate
+it (placed) before it reads the SDC, and the tree stages read the SDC again only on the tree's parasitics.
+Read this way on R35's flavor-swapped database, ``tgt_valid`` to ``u_dispatch.u_port.ready/D`` reads
+-33.5 ps in the flow, against -30.6 ps in sign-off.
+
+R39
+---
+
+The flavor-swap stage, on the same ECO database, now saw the ``tgt_valid`` path and swapped its five hold
+buffers and its port buffer to faster flavors (179 swaps, 26 slower for hold). Sign-off of R39
+(``signoff run signoff/sgw_top.toml -j 8 --record``, with the top's pending rows removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R31
+     - R35
+     - R39
+   * - structure, equiv, rtl
+     - fail (two buffer loops, 9 registers)
+     - pass
+     - pass
+   * - crossings
+     - fail (synchronizer first stages)
+     - pass
+     - pass
+   * - setup, func SS
+     - +1.1 ps
+     - -30.6 ps (``tgt_valid``)
+     - -3.8 ps (``win3_ready``), ``tgt_valid`` +57.7 ps
+   * - hold, func and shift
+     - -16.6 ps FF, -21.6 ps shift FF
+     - met (+0.4 ps FF)
+     - met (+0.4 ps FF)
+   * - slew
+     - 3 pins at FF, 150.7 ps
+     - met
+     - met
+   * - power, gatesim
+     - do not build
+     - not run
+     - pass
+
+The last miss is the window ready input of slice 3, whose hold and setup leave a narrow window at the
+slice pin (run R36): its path is the port, ``hold64176`` and ``input58023``, both ``BUFx2_ASAP7_75t_R``,
+and the port buffer drives the 8.1 fF pin with a 66 ps transition. The flavor-swap stage ended with setup
+met (+1.3 ps), while the final stage, on the same netlist with fill and the same extracted parasitics,
+reads this path at -6.7 ps with both corners loaded (sign-off -3.8 ps). The cause of that step between the
+two stages is not yet read. Across the eight window ready inputs, sign-off reads setup +1.0 to +5.7 ps
+(slice 3 -3.8 ps) and hold +0.4 to +7.3 ps at FF, so these paths have a window of a few picoseconds and
+the flow's stages must agree with sign-off to within it.

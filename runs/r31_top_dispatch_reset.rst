@@ -253,7 +253,7 @@ modes' SDC were written, and the fast corner's view stopped on the script's own 
 nominal figures differ from write_timing_model's by up to 163.373 ps``); its cause was not read, and the
 typical and slow views were not written.
 
-The layout picture of R31 is ``runs/top_route.png`` (slices drawn from the slice's routed database).
+The layout picture of R31 was ``runs/top_route.png`` until run R35 replaced it.
 
 Runs R33 to R35
 ---------------

@@ -105,3 +105,6 @@ reads this path at -6.7 ps with both corners loaded (sign-off -3.8 ps). The caus
 two stages is not yet read. Across the eight window ready inputs, sign-off reads setup +1.0 to +5.7 ps
 (slice 3 -3.8 ps) and hold +0.4 to +7.3 ps at FF, so these paths have a window of a few picoseconds and
 the flow's stages must agree with sign-off to within it.
+
+The layout picture ``runs/top_route.png`` is R35's final database (``scripts/layout_image.sh`` with the
+slice's routed database); R39 differs from it only in cell flavors.

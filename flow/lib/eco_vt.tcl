@@ -189,5 +189,8 @@ read_mode func
 
 write_db $results/6_vt.odb
 
+# Flavor swaps change no wire, so the ECO stage's parasitics stand for this database too.
+file copy -force $results/6_eco.spef $results/6_vt.spef
+
 # REPORTS
 report_stage vt

@@ -56,10 +56,11 @@ if {[info exists ::env(FLOW_MODE)]} {
     set mode $::env(FLOW_MODE)
 }
 # The port delays take their reference register from the clock arrivals at the moment the SDC is read. Once
-# the tree is built, the database's parasitics therefore come first, extracted where it is routed and
-# estimated where it is placed, so that the flow picks the register that sign-off picks on the extracted
-# layout. Read before them, the reference made the flow see the window ready inputs' hold 5 to 19 ps away
-# from sign-off (run R36).
+# the tree is built, the database's parasitics therefore come first, so that the flow picks the register
+# that sign-off picks on the extracted layout. Read without them, the reference made the flow see the
+# window ready inputs' hold 5 to 19 ps away from sign-off (run R36), and placement estimates still left
+# 18 ps (run R39). A routed database takes the SPEF that its stage wrote beside it, since an extraction
+# here changes what write_def later gives of the router's patches (4 M2 shapes missing from R39's GDS).
 if {[info exists stage_input] && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -68,7 +69,10 @@ if {[info exists stage_input] && [info exists ::clock_tree_built] && $::clock_tr
             break
         }
     }
-    if {$routed} {
+    set spef $results/[file rootname $stage_input].spef
+    if {$routed && [file exists $spef]} {
+        read_spef $spef
+    } elseif {$routed} {
         extract_routed $results/[file rootname $stage_input]_constraints.spef
     } else {
         estimate_parasitics -placement

@@ -97,6 +97,31 @@ buffers and its port buffer to faster flavors (179 swaps, 26 slower for hold). S
      - not run
      - pass
 
+The whole run was killed by the machine's memory limit after its mutants check (the sign-off process
+held 17 GB beside the release run's slice router), before routing, antenna, IR drop, DRC, LVS and levels
+had reported. Those ran again on their own (``signoff run signoff/sgw_top.toml -j 4 --only
+routing,antenna,ir,drc,lvs,levels,goals``, ``build/signoff/r39_rest``):
+
+- IR drop passes, VDD 0.65% and VSS 0.66% against the top's 1.4% share.
+- Routing fails with 41,718 M2 minimum-area markers, 3,072 M3 and 622 M4 corner-spacing markers and
+  others, and LVS finds four M2 shapes of the database missing from the GDS. R35's sign-off was stopped
+  before these checks, and R31's routing and LVS passed.
+
+The cause is the load order of commit ``49722cf``. It extracted every routed database while loading it,
+and an extraction drops the router's patches from the database (the final stage has always written its
+database before extracting for that reason). The flavor-swap stage then wrote the database without them.
+Two more trials on R35's ECO database followed:
+
+- R39b read placement estimates instead of extracting. Its final stage read ``win3_ready`` at -21.6 ps,
+  18 ps away from sign-off, so estimates do not pick sign-off's reference register.
+- R39c read the ECO stage's SPEF for R39's flavor-swapped database and gave -6.7 ps, as the extraction
+  did, but its database had already lost the patches in R39's flavor-swap stage, and its LVS still missed
+  the four shapes.
+
+Commit ``5469e1f`` has each routed database read the SPEF that its stage wrote beside it, and extracts
+while loading only the ECO stage's input, whose wires are routed again. R39d takes R35's ECO database
+through the flavor swaps and the final stage with it.
+
 The last miss is the window ready input of slice 3, whose hold and setup leave a narrow window at the
 slice pin (run R36): its path is the port, ``hold64176`` and ``input58023``, both ``BUFx2_ASAP7_75t_R``,
 and the port buffer drives the 8.1 fF pin with a 66 ps transition. The flavor-swap stage ended with setup

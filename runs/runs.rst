@@ -388,3 +388,23 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - see record
      - 69.2% of the top's rows
      - ``r39_top_constraint_order.rst``
+   * - R39b, R39c
+     - top
+     - trials of the load order on R35's ECO database: placement estimates (R39b) and the ECO stage's SPEF (R39c) ahead of the constraints; final stage, GDS, sign-off slack and LVS (R39c)
+     - -21.6 (R39b, flow) / -3.8 (R39c, sign-off)
+     - -11.1 (R39c, flow)
+     - -2.5 at FF (flow)
+     - 0
+     - LVS: 4 M2 shapes missing (R39c)
+     - as R35
+     - ``r39_top_constraint_order.rst``
+   * - R39d
+     - top
+     - R35's ECO database through flavor swaps and final with commit ``5469e1f``; GDS, sign-off routing, LVS, slack and electrical
+     - running
+     - running
+     - running
+     - 0
+     - running
+     - as R35
+     - ``r39_top_constraint_order.rst``

@@ -388,10 +388,9 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
 - clock trunk wire on its layers, 96.53% on M6-M7 at the top (R39) and 94.52% on M5-M6 in the slice
   (R24), against all of it,
 - the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24),
-- the routing and LVS checks of the top in R39, which fail on the router's patches that the flow's load
-  order of commit ``49722cf`` dropped (fixed in commit ``5469e1f``, whose run R39d repeats the last
-  stages), and the top's DRC, not yet read at this writing (the top's static drop passes, VDD 0.65% and
-  VSS 0.66% in R39),
+- the top's DRC, not yet read at this writing. R39's routing and LVS checks failed on router patches that
+  the flow's load order of commit ``49722cf`` dropped, and pass in run R39d with commit ``5469e1f``. The
+  top's static drop passes (VDD 0.65% and VSS 0.66% in R39),
 - the slice, which has not been rebuilt since commit ``49722cf`` changed the order in which the flow
   reads the constraints,
 - the release run of ``make signoff``, which is in progress.

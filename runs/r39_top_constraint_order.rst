@@ -119,8 +119,32 @@ Two more trials on R35's ECO database followed:
   the four shapes.
 
 Commit ``5469e1f`` has each routed database read the SPEF that its stage wrote beside it, and extracts
-while loading only the ECO stage's input, whose wires are routed again. R39d takes R35's ECO database
-through the flavor swaps and the final stage with it.
+while loading only the ECO stage's input, whose wires are routed again. R39d took R35's ECO database
+through the flavor swaps and the final stage with it (179 swaps and 26 slower flavors, as in R39), and
+``signoff run signoff/sgw_top.toml -j 4 --only routing,lvs,slack,electrical`` (``build/signoff/r39d``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R39
+     - R39d
+   * - routing
+     - fail (41,718 M2 minimum-area markers and others)
+     - pass, 6 of 6
+   * - LVS
+     - fail (4 M2 shapes missing from the GDS)
+     - pass, 7 of 7
+   * - slack
+     - setup -3.8 ps at SS on ``win3_ready``
+     - the same
+   * - electrical
+     - pass
+     - pass
+
+R39d's other checks were not run. Its netlist, timing and parasitics equal R39's, whose checks above
+passed, and its DRC has not been read.
 
 The last miss is the window ready input of slice 3, whose hold and setup leave a narrow window at the
 slice pin (run R36): its path is the port, ``hold64176`` and ``input58023``, both ``BUFx2_ASAP7_75t_R``,

@@ -401,10 +401,10 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
    * - R39d
      - top
      - R35's ECO database through flavor swaps and final with commit ``5469e1f``; GDS, sign-off routing, LVS, slack and electrical
-     - running
-     - running
-     - running
+     - -3.8 (sign-off, SS, ``win3_ready``)
+     - -3.8
+     - met (sign-off slack check)
      - 0
-     - running
+     - sign-off routing 6 of 6 and LVS 7 of 7; DRC not read
      - as R35
      - ``r39_top_constraint_order.rst``

@@ -27,10 +27,25 @@ proc flavor_step {name steps} {
 set faster_steps {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower_steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
+# A failing path's pins run back through its launch clock, and the clock network is the tree stage's:
+# a faster or slower flavor there moves the arrivals after the port delays took their reference register
+# from them. In run R39d this stage swapped 14 clock_trim cells and slice 3's branch delay, so the final
+# stage and sign-off timed the ports to another register (31 ps later) than this stage, and win3_ready
+# failed setup by 3.8 ps after this stage had passed it.
+proc on_clock_network {instance} {
+    foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc swap_faster {instance} {
     set db_inst [sta::sta_to_db_inst $instance]
     set master [[$db_inst getMaster] getName]
-    if {[$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]] || [string match ICG* $master]} {
+    if {[$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]] || [string match ICG* $master]
+            || [on_clock_network $instance]} {
         return 0
     }
     set faster [flavor_step $master $::faster_steps]
@@ -152,7 +167,7 @@ foreach mode {func shift} {
                 set master [[$db_inst getMaster] getName]
                 set slower [flavor_step $master $slower_steps]
                 if {$slower eq "" || [$db_inst isBlock] || [string match {clkbuf*} [$db_inst getName]]
-                        || [string match ICG* $master] || [string match *DFF* $master]
+                        || [string match ICG* $master] || [string match *DFF* $master] || [sta::is_clock $pin]
                         || [get_property $pin slack_max] < 30.0} {
                     continue
                 }

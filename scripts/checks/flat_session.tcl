@@ -101,6 +101,13 @@ figure setup_tns_ps [format %.1f [total_negative_slack -max]]
 figure hold_wns_ps [format %.1f [worst_slack -min]]
 figure hold_tns_ps [format %.1f [total_negative_slack -min]]
 
+# The worst paths of each check are written beside the figures, so that a miss can be read.
+set path_file [file rootname $figures]_paths.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 \
+    > $path_file
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 \
+    >> $path_file
+
 # TRANSITIONS
 # Every leaf pin and port, split by whether a clock propagates through it.
 set worst(data) {0 none}

@@ -67,6 +67,12 @@ read_mode shift
 repair_design
 read_mode func
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# A level can add a hold step of its own for paths that the repair leaves.
+if {[info exists eco_hold_script]} {
+    source $eco_hold_script
+}
+
 read_mode shift
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -end_incremental

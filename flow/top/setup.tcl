@@ -191,6 +191,7 @@ set insertion_budget_ps 595
 # TIMING REPAIR
 # Setup repair stops after a bounded effort, because the spine's longest paths need more than sizing.
 set hold_margin_ps 8
+set eco_hold_script $scripts/eco_ports.tcl
 # It keeps the placement's and repair_design's buffers too: allowed to remove them at the tree stage, it took
 # 109 out and left the broadcast of tgt_coord[6] to the east slices with 732 ps of slew and 243 ps of wire
 # delay into u_slice7 (run R26, -141.2 ps).

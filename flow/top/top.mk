@@ -55,7 +55,8 @@ $(TOP_BUILD)/stamps/route_grt.md5: $(TOP_BUILD)/4_cts.odb flow/lib/route.tcl flo
 $(TOP_BUILD)/stamps/route.md5: $(TOP_BUILD)/5_grt.odb flow/lib/droute.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/eco.md5: $(TOP_BUILD)/6_route.odb flow/lib/eco.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/eco.md5: $(TOP_BUILD)/6_route.odb flow/lib/eco.tcl flow/top/eco_ports.tcl flow/lib/report.tcl \
+		$(TOP_SETUP) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/stamps/vt.md5: $(TOP_BUILD)/6_eco.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE

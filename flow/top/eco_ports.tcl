@@ -1,9 +1,10 @@
 # PORT HOLD
 # repair_timing prices a hold buffer with the endpoint's load at every point of the path, here the slice
 # pin's 7.7 fF, so it stops on the window ready inputs after one RVT buffer at the port (run R41: win1_ready
-# at -3.6 ps of hold with 28 ps of setup slack). An input port path that still misses hold takes SLVT BUFx2
-# cells behind its first cell, where the load is small, up to the margin and while its setup slack pays. That
-# buffer adds 8.5 ps at FF for 16.3 ps at SS, against 11.1 and 26 ps for an RVT one (run R40).
+# at -3.6 ps of hold with 28 ps of setup slack, and win2_ready at +0.6 ps). An input port path that the repair
+# leaves below the hold margin takes SLVT BUFx2 cells behind its first cell, where the load is small, while
+# its setup slack pays for them. That buffer adds 8.5 ps at FF for 16.3 ps at SS, against 11.1 and 26 ps for
+# an RVT one (run R40).
 set port_hold_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0]
 set port_setup_margin_ps 5
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -21,13 +22,10 @@ proc port_paths {slack_max} {
     }
     return $found
 }
-set port_hold_ends [dict keys [port_paths 0]]
 for {set pass 0} {$pass < 3} {incr pass} {
     set candidates {}
     dict for {endpoint pins} [port_paths $hold_margin_ps] {
-        if {$endpoint in $port_hold_ends} {
-            lappend candidates [list $endpoint {*}$pins]
-        }
+        lappend candidates [list $endpoint {*}$pins]
     }
     set added 0
     foreach candidate $candidates {

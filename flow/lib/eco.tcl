@@ -121,6 +121,18 @@ report_check_types -max_slew -violators -digits 1
 puts "eco: slews over the limit on the final global routes:\n[sta::redirect_string_end]"
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
+
+# HOLD AFTER THE SLEW REPAIRS
+# A slew buffer on a register's fanout leaves its scan output lighter and faster. In run R42 the repairs
+# after the hold repair put 229 such buffers in, one of them (load_slew69168) took 7.6 fF off
+# u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]/QN, and its stitch to
+# u_rsp_xbar.g_source[2].u_center.skid_data[30]/SI went from +10.5 to -1.7 ps of hold at FF. The slice of
+# run R44 kept three such misses, down to -9.9 ps. Hold is therefore repaired again on the final global
+# routes (run R43: 28 endpoints, 29 buffers).
+read_mode func
+repair_timing -hold -hold_margin $hold_margin_ps
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin_ps
 read_mode func
 detailed_placement
 check_placement -verbose

@@ -10,10 +10,10 @@ Every port, register and transfer rule is given in *Ventoux-SGW ports and regist
 
 The block is not signed off. The slice passes sign-off on its own in run R24 (SIGNOFF PASS), and the
 slice's figures below come from that routed database unless a figure names another run. The top's figures
-come from run R39 in the same way. R39 took the routed top of run R35 through the flavor-swap and final
-stages again with the flow of commit ``49722cf``. Its sign-off fails on a single endpoint, where setup at
-SS in the functional mode misses by 3.8 ps on the path from ``win3_ready`` into ``u_slice3/win_ready``.
-Hold is met in both modes at every corner (+0.4 ps at FF), and no transition is over its limit.
+come from run R42 in the same way. R42 took the routed top of run R35 through the ECO, flavor-swap and
+final stages with the flow of commit ``f786520``. Its sign-off meets setup in both modes at every corner
+and fails on a single endpoint, where hold at FF misses by 1.7 ps on a scan stitch. No transition is over
+its limit in sign-off.
 
 Hand-off views
 ==============
@@ -83,41 +83,44 @@ the check compares the database's connections with the netlist's. It then times 
 views and the hand-off SDC at each corner, against flat timing of the same netlists, parasitics and SDC
 (``scripts/checks/flat_timing.py``). A worst slack more than 10 ps better than the flat one fails.
 
-We have not run this check on the views of run R39. Its last results, below, are those of run R15, whose
-databases the hand-off no longer uses. On the R15 views every pin and connection resolved (940 pins on
-each of the eight slices, no cell without a view), and the slack compared as follows.
+We ran the check on the hand-off views of run R39 (``make views-load`` with ``VIEWS_BUILD`` set to a folder
+of R39's views, netlists and parasitics and the slice's of run R24). Every pin and connection resolved: 940
+netlist pins on each of the eight slices, all of them in the abstract and in each timing view, no cell
+without a view and no connection dropped. The slack compared as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Worst slack in run R15 (ps)
+   * - Worst slack in run R39 (ps)
      - SS
      - TT
      - FF
    * - setup, with the views
-     - -244.0
-     - 0.0
-     - 124.9
+     - -3.8
+     - 147.1
+     - 224.0
    * - setup, flat
-     - -237.1
-     - 0.0
-     - 122.4
+     - -1.3
+     - 147.1
+     - 212.9
    * - hold, with the views
-     - -170.9
-     - -99.9
-     - -57.8
+     - 15.6
+     - 5.5
+     - -3.7
    * - hold, flat
-     - -170.9
-     - -99.9
-     - -57.8
+     - 15.6
+     - 5.5
+     - -5.8
 
-In R15 the worst setup path was the same in both, from the response crossbar's arbiter into
-``u_slice3/rsp_in_data[48]``, where the top's net arrived with a 620 ps transition. The views read its
-margin from the table over input transition, and with margins timed at a sharp edge they had read
--180.1 ps. The worst hold paths lay at the top, from ``scan_in`` to the AXI4-Lite read data. An abstract
-without its ``fill_valid`` pin fails three rows: 939 of 940 netlist pins in the abstract, one pin where
-abstract and view disagree, and eight connections dropped.
+One row fails: setup at FF reads 11.1 ps better with the views than flat, on the path from
+``fill_rst_n`` to ``fill_tready``, against the 10 ps that the check allows. Setup is signed off at SS,
+where the views read 2.5 ps worse than flat on ``win3_ready``. The worst hold at FF is on the window ready
+inputs in both, the paths to which run R42 added SLVT hold buffers. The views of R42 and of the final
+database have not been checked yet.
+
+On the older views of run R15 an abstract without its ``fill_valid`` pin failed three rows: 939 of 940
+netlist pins in the abstract, one pin where abstract and view disagree, and eight connections dropped.
 
 Pins
 ====
@@ -151,30 +154,31 @@ clusters are built to the same 595 ps so that the window port budgets hold.
      - Measured
      - Source
    * - ``clk`` at the eight slice clock pins
-     - 331.7 to 342.7 ps
-     - flow report of the final stage, R39
+     - 337.3 to 342.8 ps
+     - flow report of the final stage, R42
    * - ``clk`` at the window port registers (728 per slice)
-     - 489.2 to 516.4 ps, skew 27.2 ps
-     - ``make views-load``, R15, summed with the slice's own arrival (not run on R39)
+     - 498.0 to 530.1 ps, skew 32.1 ps
+     - ``make views-load``, R39, summed with the slice's own arrival
    * - ``clk`` at every register and SRAM pin, flat
-     - 461.7 to 563.9 ps, skew 102.2 ps
-     - ``make own-checks``, R39
+     - 467.6 to 549.6 ps, skew 82.0 ps
+     - ``make own-checks``, R42
    * - ``clk_ctl`` at its registers, flat
-     - 483.1 to 486.7 ps, skew 3.6 ps
-     - ``make own-checks``, R39
+     - 501.5 to 505.5 ps, skew 4.0 ps
+     - ``make own-checks``, R42
 
 The window port registers are those that launch ``win{s}_data``, ``win{s}_tag``, ``win{s}_last`` and
 ``win{s}_valid`` and capture ``win{s}_ready``. Their figure adds the top's arrival at each slice pin to
 the slice's own arrival from its pin, so it leaves out the effect of the transition at the slice pins
-(up to 90 ps) on the slices' first clock buffers. In R39 the flat insertion delays meet their limits on
-both clocks, and the flat skew on ``clk`` misses its limit by 2.2 ps (see *Open items*).
+(up to 90 ps) on the slices' first clock buffers. In R42 the flat insertion delays and skews meet their
+limits on both clocks. R39's flat skew of 102.2 ps came from the flavor-swap stage, which then also
+swapped cells of the clock tree (run R40).
 
 ``clk_ctl`` is made inside the block by ``sgw_clk_div`` and never reaches a pin. Its rising edges fall on
 every second ``clk`` rising edge, and ``ctl_phase`` is high in the ``clk`` cycle that ends on one, so a
 master on ``clk`` launches and captures AXI4-Lite on those edges. The divider restarts in either phase
-after a control reset, so the master aligns to ``ctl_phase`` again after each one. In R39 our ``clk_ctl``
+after a control reset, so the master aligns to ``ctl_phase`` again after each one. In R42 our ``clk_ctl``
 registers are clocked within the spread of the ``clk`` registers (see the table). A master at 595 ps is up
-to 111.9 ps later than them, which counts against the setup of its outputs at our inputs and against its
+to 93.5 ps later than them, which counts against the setup of its outputs at our inputs and against its
 hold on our outputs.
 
 Port timing
@@ -183,7 +187,7 @@ Port timing
 Each budget is the delay outside the block, counted from the clock of the register at the far end, which
 we assume is at the mean insertion delay of our own registers of that clock. The hold budget is 0 ps on
 every port. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and a 5 fF load. Slack is from
-the sign-off timing of run R39 in the functional mode, with the slice's timing views of run R24. For each
+the sign-off timing of run R42 in the functional mode, with the slice's timing views of run R24. For each
 group it is the worst over the endpoints whose worst path starts or ends at a port of that group.
 
 .. list-table::
@@ -199,61 +203,66 @@ group it is the worst over the endpoints whose worst path starts or ends at a po
    * - ``tgt_data``, ``tgt_valid``
      - 33
      - 500
-     - 53.2
-     - 71.1
-     - 20.8
+     - 62.1
+     - 42.6
+     - 10.4
    * - ``tgt_ready``
      - 1
      - 500
-     - 84.2
-     - 60.6
-     - 32.4
+     - 58.0
+     - 87.0
+     - 42.3
    * - ``fill_tdata``, ``fill_tlast``, ``fill_tvalid``
      - 258
      - 500
-     - 7.7
-     - 80.4
-     - 22.1
+     - 42.5
+     - 47.8
+     - 11.4
    * - ``fill_tready``
      - 1
      - 500
-     - 80.5
-     - 114.9
-     - 54.2
+     - 52.7
+     - 136.6
+     - 62.2
    * - ``win{s}_data``, ``_tag``, ``_last``, ``_valid``
      - 2,896
      - 400
-     - 237.4
-     - 194.6
-     - 93.8
+     - 227.9
+     - 205.9
+     - 98.8
    * - ``win{s}_ready``
      - 8
      - 400
-     - -3.8 (miss)
-     - 83.7
-     - 0.4
+     - 7.2
+     - 79.2
+     - 2.2
    * - AXI4-Lite inputs
      - 65
      - 1,000
-     - 690.2
-     - 46.9
-     - 12.1
+     - 689.5
+     - 46.7
+     - 11.9
    * - AXI4-Lite outputs
      - 37
      - 1,000
-     - 476.7
-     - 103.1
-     - 50.5
+     - 476.2
+     - 102.3
+     - 50.0
    * - ``ctl_phase``
      - 1
      - 500
-     - 316.0
-     - 116.7
-     - 56.1
+     - 289.1
+     - 137.9
+     - 63.9
 
-The worst ``win{s}_ready`` setup slack is at ``win3_ready`` into ``u_slice3/win_ready``, and the worst
-hold slack at FF is at ``win5_ready``. The scan ports are timed in the shift mode (see *Test*), and the
-resets have only a bound on the wire to their synchronizers.
+The worst ``win{s}_ready`` setup slack is at ``win3_ready``, and the worst hold slack at FF is at
+``win1_ready``. Each window ready input passes an SLVT hold buffer of the ECO stage on its way to the
+slice pin. The slice's timing views of run R24 read hold on the slice inputs up to 17 ps more
+optimistically than the present views script does on the same database (see *Open items*), so the hold
+figures at FF on the target, fill and window ready inputs rest on views that are being replaced.
+
+The scan ports are timed in the shift mode (see *Test*), and the resets have only a bound on the wire
+to their synchronizers.
 
 Power
 =====
@@ -277,17 +286,17 @@ the specification: 3.0 mW per bank, 2.0 mW per table and 1.5 mW per halo buffer,
      - VSS
      - Run
    * - slice (0.6% share)
-     - within
-     - within
-     - R24, sign-off, 0.46% on the worse rail
+     - 0.46%
+     - 0.40%
+     - R24, sign-off
    * - top (1.4% share)
-     - 5.1% (miss)
-     - 9.0% (miss)
-     - R15, sign-off, worst at ``u_slice7``
+     - 0.65%
+     - 0.66%
+     - R42, sign-off
    * - sum (2%)
-     - miss
-     - miss
-     - R15, ``make own-checks``
+     - 1.11%
+     - 1.07%
+     - R42 and R24, ``scripts/checks/ir_drop.py``
 
 Test
 ====
@@ -361,41 +370,51 @@ Trunk layers and transitions
      - Top or flat
    * - clock trunk wire on its layers
      - all of it
-     - 94.52% on M5-M6 (R24)
-     - 96.53% on M6-M7 (R39)
+     - 94.70% on M5-M6 (R24)
+     - 96.62% on M6-M7 (R42)
    * - data transition, SS
      - 150 ps
      - 145.2 ps (R24)
-     - 146.1 ps flat (R39)
-   * - clock transition, SS
+     - 146.3 ps flat (R42)
+   * - clock transition, SS, functional mode
      - 80 ps
      - 40.4 ps (R13)
-     - 72.6 ps flat (R39)
+     - 72.6 ps flat (R42)
+   * - clock transition, every corner and mode
+     - 80 ps
+     - n/a
+     - 92.9 ps flat (R42, shift mode at SS), a miss
 
-The top and flat figures come from ``make own-checks`` on run R39. At the top, 345.0 um of the clock
-trunk wire lies off M6-M7, not counting the pin stubs. Both transition figures are within their limits,
-and the clock trunk layers miss at both levels.
+The top and flat figures, and the slice's trunk share, come from ``make own-checks`` on run R42 with the
+slice of run R24. The flat clock transition misses at TT and FF and in the shift mode, 89.7 to 92.9 ps at
+``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``, a pin inside the slice that the slice's own
+checks do not show over the limit. Its cause has not been read. The clock trunk layers miss at both
+levels.
 
 Open items
 ==========
 
 Each miss stands in ``signoff/pending`` with its figure and cause. Those that reach the integrator are:
 
-- setup of -3.8 ps at SS in the functional mode from ``win3_ready`` into ``u_slice3/win_ready``, the only
-  failing endpoint of the top's sign-off (R39),
-- flat setup of -14.3 ps at SS in the functional mode across both levels (R39, ``make own-checks``),
-- flat skew of 102.2 ps on ``clk`` against 100 ps (R39, ``make own-checks``),
-- clock trunk wire on its layers, 96.53% on M6-M7 at the top (R39) and 94.52% on M5-M6 in the slice
+- hold of -1.7 ps at FF in both modes on one scan stitch, from
+  ``u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]`` to ``u_rsp_xbar.g_source[2].u_center.skid_data[30]``,
+  the only failing endpoint of the top's sign-off (R42),
+- the slice's timing views of R24, which read hold on the slice inputs up to 17 ps more optimistically
+  than the present views script on the same database. The top of R42 was built and signed off with them,
+  and flat timing of R42 misses hold by 9.0 ps at FF on the top's paths into the slices' fill inputs and
+  on scan stitches inside the slices,
+- flat setup of -11.9 ps at SS on the window ready inputs (R42, ``make own-checks``). The flat session
+  takes the port reference from the mean over every register of the block, the slices' included, which
+  sits 12.8 ps later at SS than the mean over the top's own registers that sign-off uses. An integrator
+  who builds the abutted clusters to the block-wide mean sees the flat figure,
+- a flat clock transition of 89.7 to 92.9 ps at one slice register at TT, at FF and in the shift mode
+  (R42), cause not yet read,
+- clock trunk wire on its layers, 96.62% on M6-M7 at the top (R42) and 94.70% on M5-M6 in the slice
   (R24), against all of it,
 - the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24),
-- the top's DRC, not yet read at this writing. R39's routing and LVS checks failed on router patches that
-  the flow's load order of commit ``49722cf`` dropped, and pass in run R39d with commit ``5469e1f``. The
-  top's static drop passes (VDD 0.65% and VSS 0.66% in R39),
-- the slice, which has not been rebuilt since commit ``49722cf`` changed the order in which the flow
-  reads the constraints,
+- the levels check of the top, open until a sign-off run of the slice judges the slice GDS that the top
+  uses. The top's DRC passes in R42 on the 609 windows that the deck ran,
 - the release run of ``make signoff``, which is in progress.
 
-Flat hold in the functional mode is met in R39 (+15.6, +5.5 and +0.4 ps at SS, TT and FF). In the shift
-mode the same run read about -200 ps of flat hold, because its flat session dropped the clock gates'
-clock arc. With the corrected flat check of commit ``a265e5e``, shift at SS reads +15.6 ps of hold and
-+195.4 ps of setup. Shift at TT and FF has not been run with the corrected check.
+Flat hold in the shift mode at SS and TT passes in R42 (+19.5 and +5.1 ps), and flat setup passes in the
+shift mode at every corner.

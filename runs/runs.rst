@@ -408,3 +408,53 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - sign-off routing 6 of 6 and LVS 7 of 7; DRC not read
      - as R35
      - ``r39_top_constraint_order.rst``
+   * - R40
+     - top
+     - R35's ECO database through flavor swaps without clock cells (commit ``dec8ce2``) and final; probes of the window ready inputs in one corner per session
+     - +1.9 (flow, both corners)
+     - 0.0
+     - -0.3 to -5.2 at FF on the window ready inputs (probe)
+     - 0
+     - not run
+     - as R35
+     - ``r40_top_window_ready.rst``
+   * - R41
+     - top
+     - ECO stage from R35's routed database with commit ``41fe6ca``, and a trial of an SLVT-only hold pass; stopped in detailed routing
+     - n/a
+     - n/a
+     - -3.6 on ``win1_ready`` after the hold repair (flow)
+     - 0
+     - not run
+     - as R35
+     - ``r40_top_window_ready.rst``
+   * - R42
+     - top
+     - ECO stage with the port hold step (commit ``f786520``) from R35's routed database, flavor swaps, final, GDS, whole sign-off and own checks
+     - met (sign-off); +1.0 (flow)
+     - 0.0
+     - -1.7 at FF on one scan stitch (sign-off)
+     - 0
+     - routing, LVS and DRC pass (609 windows)
+     - 69.3% of the top's rows
+     - ``r40_top_window_ready.rst``
+   * - R43
+     - top
+     - ECO stage of commit ``be920a3`` (hold repaired again after the last slew repair) from R35's routed database; in progress
+     - n/a
+     - n/a
+     - +8.0 after the new pass (flow, before routing)
+     - 0
+     - n/a
+     - as R35
+     - ``r40_top_window_ready.rst``
+   * - R44
+     - slice
+     - release clone: the slice rebuilt from floorplan with the flow of commits ``41fe6ca`` and ``0cce53b``, to GDS
+     - +2.2 (flow)
+     - 0.0
+     - -9.9 at FF on a scan stitch (flow)
+     - 0
+     - not run
+     - 52.4% of the slice's rows
+     - ``r40_top_window_ready.rst``

@@ -15,16 +15,18 @@ sgw_slice,synth_cells,33654
 sgw_slice,timed_endpoints,34480
 sgw_slice,wire_length_um,370090
 sgw_top,bench_cycles_per_target,128
-sgw_top,cell_area_um2,5935.65
+sgw_top,bench_loaded_cycles_per_target,128
+sgw_top,bench_saturated_cycles_per_target,167
+sgw_top,cell_area_um2,6177.5
 sgw_top,core_area_um2,298682
 sgw_top,die_area_um2,301299
 sgw_top,excepted_endpoints,24
 sgw_top,exceptions,10
-sgw_top,hold_slack_ns,-0.265468
+sgw_top,hold_slack_ns,-0.001687
 sgw_top,max_delays_ns,0.8
 sgw_top,period_ns,1
-sgw_top,power_mw,427.504
-sgw_top,setup_slack_ns,-0.151921
-sgw_top,synth_cells,21901
-sgw_top,timed_endpoints,40848
-sgw_top,wire_length_um,1.04658e+06
+sgw_top,power_mw,7.27365
+sgw_top,setup_slack_ns,0.001374
+sgw_top,synth_cells,22040
+sgw_top,timed_endpoints,40986
+sgw_top,wire_length_um,1.08477e+06

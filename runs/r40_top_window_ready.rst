@@ -156,6 +156,20 @@ buffers:
     0 |       0 |       0 |            0 |    +0.0% |  -8.283 |  -9.944 | u_rsp_xbar.g_source[2].u_center.skid_data[30]/SI
     final |   0 |      29 |            0 |    +0.0% |   8.014 |   0.000 | u_rsp_xbar.g_source[3].u_center.skid_data[2]/SI
 
+The ECO stage itself ended with an error after it had written its database and SPEF, because its script
+was replaced in the worktree while the stage ran, and OpenROAD reads a script as it goes. The database,
+routed to 0 violations, was complete, and the flavor swaps and final stage ran on it (setup WNS +0.4 ps
+and worst hold +2.0 ps at FF in the flow, both corners loaded). ``signoff run signoff/sgw_top.toml -j 8
+--only slack,electrical,routing,lvs`` (``build/signoff/r43``) gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 522 s
+    PASS  slack        30 of 30 items passed, 522 s
+
+so setup and hold are met in both modes at every corner with the slice's views of R24. Routing and LVS
+were still running at this writing, and the other checks were not run on R43.
+
 R44 is the slice rebuilt with the flow of commits ``41fe6ca`` and ``0cce53b`` in a clean clone, the first
 stages of ``make signoff`` for the release. Its ECO stage left three hold misses on scan stitches, down to
 -9.9 ps at ``u_face_server.u_queue.entry_data[1][92]/SI``, the same stitch that misses in R42's flat

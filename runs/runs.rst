@@ -440,12 +440,12 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r40_top_window_ready.rst``
    * - R43
      - top
-     - ECO stage of commit ``be920a3`` (hold repaired again after the last slew repair) from R35's routed database; in progress
-     - n/a
-     - n/a
-     - +8.0 after the new pass (flow, before routing)
+     - ECO stage of commit ``be920a3`` (hold repaired again after the last slew repair) from R35's routed database, flavor swaps, final, GDS; sign-off slack and electrical
+     - met (sign-off); +0.4 (flow)
+     - 0.0
+     - met (sign-off); +2.0 at FF (flow)
      - 0
-     - n/a
+     - routing and LVS running at this writing
      - as R35
      - ``r40_top_window_ready.rst``
    * - R44

@@ -167,8 +167,11 @@ and worst hold +2.0 ps at FF in the flow, both corners loaded). ``signoff run si
     PASS  electrical   13 of 13 items passed, 522 s
     PASS  slack        30 of 30 items passed, 522 s
 
-so setup and hold are met in both modes at every corner with the slice's views of R24. Routing and LVS
-were still running at this writing, and the other checks were not run on R43.
+    PASS  lvs          7 of 7 items passed, 1078 s
+    PASS  routing      6 of 6 items passed, 1536 s
+
+so setup (+2.6 ps) and hold (+2.4 ps) are met in both modes at every corner with the slice's views of
+R24, and routing and LVS pass. The other checks were not run on R43.
 
 R44 is the slice rebuilt with the flow of commits ``41fe6ca`` and ``0cce53b`` in a clean clone, the first
 stages of ``make signoff`` for the release. Its ECO stage left three hold misses on scan stitches, down to

@@ -445,7 +445,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0.0
      - met (sign-off); +2.0 at FF (flow)
      - 0
-     - routing and LVS running at this writing
+     - routing and LVS pass; DRC not run
      - as R35
      - ``r40_top_window_ready.rst``
    * - R44

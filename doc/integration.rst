@@ -398,7 +398,9 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
 
 - hold of -1.7 ps at FF in both modes on one scan stitch, from
   ``u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]`` to ``u_rsp_xbar.g_source[2].u_center.skid_data[30]``,
-  the only failing endpoint of the top's sign-off (R42),
+  the only failing endpoint of the top's sign-off (R42). Run R43, whose ECO stage repairs hold again after
+  its last slew repair, passes the sign-off slack, electrical, routing and LVS checks, and its other
+  checks have not been run,
 - the slice's timing views of R24, which read hold on the slice inputs up to 17 ps more optimistically
   than the present views script on the same database. The top of R42 was built and signed off with them,
   and flat timing of R42 misses hold by 9.0 ps at FF on the top's paths into the slices' fill inputs and

@@ -510,6 +510,33 @@ if {[info exists added]} {
     puts "views: [llength $added] arcs added, [lindex $added 0] first"
 }
 
+# CLOCK ARRIVAL
+# The mean late arrival of clk at the registers and macros, from the clk pin with no driving cell. A level
+# above balances its own registers against this level's, which arrive at the clock pin plus this mean.
+if {$corner eq "slow"} {
+    update_arrivals
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set arrival [clocked_arrival $pin rise max 1]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "views: no register clocked by clk"
+    }
+    set arrivals [lsort -real $arrivals]
+    set channel [open $views/${design}_clock.txt w]
+    puts $channel "# $design: late arrival of the rising clk edge at SS with the derates, from the clk pin, in ps."
+    puts $channel "# Written by flow/lib/views.tcl. Run $run, commit $commit."
+    puts $channel "sinks [llength $arrivals]"
+    puts $channel [format "earliest %.1f" [lindex $arrivals 0]]
+    puts $channel [format "mean %.1f" [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]]
+    puts $channel [format "latest %.1f" [lindex $arrivals end]]
+    close $channel
+    puts "views: $views/${design}_clock.txt"
+}
+
 # ABSTRACT
 if {$corner eq [lindex $view_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef

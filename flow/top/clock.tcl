@@ -737,6 +737,16 @@ for {set round 0} {$round < 2} {incr round} {
 # The top's registers and the slices' registers are then brought together, by delay ahead of the register
 # tree or ahead of every slice driver, whichever comes first. A slice's registers arrive at its pin plus
 # the slice's own tree, measured flat.
+if {![file exists $slice_clock_file]} {
+    error "no slice clock arrival in $slice_clock_file"
+}
+set slice_tree_ps ""
+foreach line [split [read [open $slice_clock_file r]] \n] {
+    regexp {^mean ([-0-9.]+)$} $line -> slice_tree_ps
+}
+if {$slice_tree_ps eq ""} {
+    error "no mean arrival in $slice_clock_file"
+}
 puts [format "slice tree %.1f ps from its clock pin" $slice_tree_ps]
 for {set round 0} {$round < 3} {incr round} {
     set slices [expr {[mean [slice_pin_arrivals]] + $slice_tree_ps}]

@@ -181,9 +181,9 @@ set control_reach_um 60.0
 set leaf_reach_um 30.0
 set tree_wire_um 90.0
 set clock_layer_rules $kit/clock_layers_top.tcl
-# In flat timing the slice's registers arrive 175 to 209 ps after its clock pin (run R15), about 20 ps
-# sooner than in the slice's own clock report.
-set slice_tree_ps 192
+# The slice's registers arrive at its clock pin plus the mean of its own tree, which the slice's slow view
+# session writes beside the views. The constant of 192 ps that stood here came from run R15's slice.
+set slice_clock_file $slice_views/sgw_slice_clock.txt
 set trunk_budget_ps 340
 set control_budget_ps 714
 set insertion_budget_ps 595

@@ -11,7 +11,8 @@ TOP_GDS = $(shell echo 'source $(TOP_FLOW)/setup.tcl; puts [join [concat $$cell_
 # Synthesis takes the slice as a black box, so only its abstract counts there. Its timing views count
 # from the clock tree on, with the slice's own clock report.
 TOP_SLICE_VIEWS := $(wildcard build/slice/views/sgw_slice.lef) $(TOP_BUILD)/placeholder/sgw_slice.lef
-TOP_SLICE_TIMING := $(wildcard build/slice/views/sgw_slice_*.lib build/slice/reports/final_clock.txt)
+TOP_SLICE_TIMING := $(wildcard build/slice/views/sgw_slice_*.lib build/slice/views/sgw_slice_clock.txt \
+	build/slice/reports/final_clock.txt)
 
 .PHONY: power-sources-top synth-top floorplan-top place-top cts-top grt-top route-top eco-top vt-top final-top gds-top grt-trial-top clean-top
 

@@ -512,8 +512,9 @@ if {[info exists added]} {
 
 # CLOCK ARRIVAL
 # The mean late arrival of clk at the registers and macros, from the clk pin with no driving cell. A level
-# above balances its own registers against this level's, which arrive at the clock pin plus this mean.
-if {$corner eq "slow"} {
+# above balances its own registers against this level's, which arrive at the clock pin plus this mean. A
+# level with hardened blocks inside has no such figure, since their trees are not seen here.
+if {$corner eq "slow" && ![info exists slice_libs]} {
     update_arrivals
     set arrivals {}
     foreach pin [sta::all_registers -clock_pins] {

@@ -246,6 +246,12 @@ foreach net [$block getNets] {
     puts [format "eco: leaf %s at %.1f ps, sinks %s" [$net getName] $worst [join $sizes +]]
 }
 puts "eco: $leaf_copies leaf driver copies"
+
+# The copies' nets have no parasitics until they are routed, and a repair in the same session stops on
+# that (EST-0104), so they are routed and estimated first.
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 
 # HOLD AFTER THE SLEW REPAIRS

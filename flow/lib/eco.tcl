@@ -120,14 +120,37 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 1
 puts "eco: slews over the limit on the final global routes:\n[sta::redirect_string_end]"
 
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+
+# HOLD AFTER THE SLEW REPAIRS
+# A slew buffer on a register's fanout leaves its scan output lighter and faster. In run R42 the repairs
+# after the hold repair put 229 such buffers in, one of them (load_slew69168) took 7.6 fF off
+# u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]/QN, and its stitch to
+# u_rsp_xbar.g_source[2].u_center.skid_data[30]/SI went from +10.5 to -1.7 ps of hold at FF. The slice of
+# run R44 kept three such misses, down to -9.9 ps. Hold is therefore repaired again on the final global
+# routes (run R43: 28 endpoints, 29 buffers).
+read_mode func
+repair_timing -hold -hold_margin $hold_margin_ps
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin_ps
+read_mode func
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_final.rpt
+
 # LONG CLOCK LEAVES
 # Leaf nets route as signals, and the full reroute can take a wide leaf cluster over M2 to M4. In run R44
 # it drew clknet_leaf_90_clk_regs 118 um long on those layers (84 um with 14 um of M6 at the route
 # stage), and its far sinks reached 89.7 ps of transition at TT. A leaf net whose sinks reach
 # leaf_slew_limit_ps on the final global routes is therefore split: its sinks are grouped by place, the
-# group around the driver stays, and each other group takes a copy of the driver at its center.
+# group around the driver stays, and each other group takes a copy of the driver at its center. The split
+# comes after the last repair, because a repair stops on database edits made outside it (EST-0104,
+# inconsistent parasitics state).
 set leaf_slew_limit_ps 50.0
 set leaf_group_radius_um 15.0
+estimate_parasitics -global_routing
 global_route -start_incremental
 
 proc distance {x y center} {
@@ -246,30 +269,10 @@ foreach net [$block getNets] {
     puts [format "eco: leaf %s at %.1f ps, sinks %s" [$net getName] $worst [join $sizes +]]
 }
 puts "eco: $leaf_copies leaf driver copies"
-
-# The copies' nets have no parasitics until they are routed, and a repair in the same session stops on
-# that (EST-0104), so they are routed and estimated first.
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
-
-# HOLD AFTER THE SLEW REPAIRS
-# A slew buffer on a register's fanout leaves its scan output lighter and faster. In run R42 the repairs
-# after the hold repair put 229 such buffers in, one of them (load_slew69168) took 7.6 fF off
-# u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]/QN, and its stitch to
-# u_rsp_xbar.g_source[2].u_center.skid_data[30]/SI went from +10.5 to -1.7 ps of hold at FF. The slice of
-# run R44 kept three such misses, down to -9.9 ps. Hold is therefore repaired again on the final global
-# routes (run R43: 28 endpoints, 29 buffers).
-read_mode func
-repair_timing -hold -hold_margin $hold_margin_ps
-read_mode shift
-repair_timing -hold -hold_margin $hold_margin_ps
-read_mode func
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_final.rpt
+global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 

@@ -161,7 +161,7 @@ clusters are built to the same 595 ps so that the window port budgets hold.
      - ``make views-load``, R39, summed with the slice's own arrival
    * - ``clk`` at every register and SRAM pin, flat
      - 467.6 to 549.6 ps, skew 82.0 ps
-     - ``make own-checks``, R42
+     - ``make own-checks``, R42 with R44's slice
    * - ``clk_ctl`` at its registers, flat
      - 501.5 to 505.5 ps, skew 4.0 ps
      - ``make own-checks``, R42
@@ -385,11 +385,12 @@ Trunk layers and transitions
      - n/a
      - 92.9 ps flat (R42, shift mode at SS), a miss
 
-The top and flat figures, and the slice's trunk share, come from ``make own-checks`` on run R42 with the
-slice of run R24. The flat clock transition misses at TT and FF and in the shift mode, 89.7 to 92.9 ps at
-``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``, a pin inside the slice that the slice's own
-checks do not show over the limit. Its cause has not been read. The clock trunk layers miss at both
-levels.
+The top and flat figures, and the slice's trunk share, come from ``make own-checks`` on run R42, whose
+build folder held the top of R42 (built with the slice's views of R24) and the slice netlist, SPEF and
+database of run R44. The flat clock transition misses at TT and FF and in the shift mode, 89.7 to 92.9 ps
+at ``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``, on R44's leaf net
+``clknet_leaf_90_clk_regs``, which R44's ECO stage routed 118 um long on M2-M4. The ECO stage now splits
+such leaf nets, and R45 rebuilds the slice with it. The clock trunk layers miss at both levels.
 
 Open items
 ==========
@@ -403,14 +404,16 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
   checks have not been run,
 - the slice's timing views of R24, which read hold on the slice inputs up to 17 ps more optimistically
   than the present views script on the same database. The top of R42 was built and signed off with them,
-  and flat timing of R42 misses hold by 9.0 ps at FF on the top's paths into the slices' fill inputs and
-  on scan stitches inside the slices,
-- flat setup of -11.9 ps at SS on the window ready inputs (R42, ``make own-checks``). The flat session
-  takes the port reference from the mean over every register of the block, the slices' included, which
-  sits 12.8 ps later at SS than the mean over the top's own registers that sign-off uses. An integrator
-  who builds the abutted clusters to the block-wide mean sees the flat figure,
-- a flat clock transition of 89.7 to 92.9 ps at one slice register at TT, at FF and in the shift mode
-  (R42), cause not yet read,
+  so the top is rebuilt on the views of the rebuilt slice,
+- flat timing has not been measured on one consistent build. R42's own checks read R44's slice: setup
+  -11.9 ps at SS on the window ready inputs and hold -9.0 ps at FF on slice scan stitches into
+  ``u_face_server.u_queue.entry_data[1][92]``. The flat session takes the port reference from the mean
+  over every register of the block, the slices' included, and sign-off from the top's own registers. The
+  top's tree stage now balances its registers against the slice's measured mean arrival, so that the two
+  references meet. An integrator who builds the abutted clusters to the block-wide mean sees the flat
+  figure,
+- a flat clock transition of 89.7 to 92.9 ps at TT, at FF and in the shift mode (R42 with R44's slice),
+  on a slice leaf net that R44's ECO stage routed on M2-M4; the ECO stage now splits such nets (R45),
 - clock trunk wire on its layers, 96.62% on M6-M7 at the top (R42) and 94.70% on M5-M6 in the slice
   (R24), against all of it,
 - the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24),

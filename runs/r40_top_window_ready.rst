@@ -123,7 +123,8 @@ The two clock arrivals moved by -5.4 and -6.3 ps in the reroute, which accounts 
 Neither flop's flavor helps (the launching flop is already RVT; an RVT or SLVT capture flop reads -2.1
 and -3.2 ps). Commit ``be920a3`` repairs hold once more, in both modes, after the last slew repair.
 
-Own checks on R42 (``make own-checks``, with the slice of R24):
+Own checks on R42 (``make own-checks``). The build folder linked the slice's netlist, SPEF and database
+from the release clone, so these sessions read the slice of R44, not R24, as run R45 found:
 
 - Flat insertion and skew now pass: ``clk`` 467.6 to 549.6 ps, skew 82.0 ps (R39 102.2 ps, when the
   flavor-swap stage also swapped tree cells), ``clk_ctl`` 501.5 to 505.5 ps.
@@ -140,7 +141,8 @@ Own checks on R42 (``make own-checks``, with the slice of R24):
   give 73.1 ps, so the top has been built and signed off against slice hold arcs up to 17 ps too
   optimistic. The top must be rebuilt on views written with the present script.
 - The flat clock transition reads 89.7 to 92.9 ps at TT, at FF and in the shift mode, at
-  ``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``. Its cause has not been read.
+  ``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``, on a leaf net that R44's ECO stage routed on
+  M2-M4 (``r45_slice_clock_leaves.rst``).
 - Clock trunk on its layers: 96.62% at the top, 94.70% in the slice (misses). SLVT 2.55%. Utilization
   52.36% and channels up to 10.37 um pass.
 

@@ -458,3 +458,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - not run
      - 52.4% of the slice's rows
      - ``r40_top_window_ready.rst``
+   * - R45
+     - slice
+     - release clone: ECO stage of commit ``d0949b4`` (clock leaf nets split before the detailed route) from R44's routed database
+     - running
+     - running
+     - running
+     - 0
+     - running
+     - as R44
+     - ``r45_slice_clock_leaves.rst``

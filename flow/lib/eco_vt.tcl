@@ -1,6 +1,6 @@
 # The clock tree is built, so the constraints take propagated clocks.
 set ::clock_tree_built 1
-set stage_input 6_eco.odb
+set stage_input 6_hold.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
@@ -10,8 +10,8 @@ source [file join [file dirname [info script]] report.tcl]
 # SLVT is freed for it, far below the 25% ceiling.
 
 # ROUTED PARASITICS
-# The ECO stage's SPEF is read, since a new extraction would drop the router's patches from the database.
-read_spef $results/6_eco.spef
+# The hold stage's SPEF is read, since a new extraction would drop the router's patches from the database.
+read_spef $results/6_hold.spef
 report_stage vt_before
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
@@ -205,7 +205,7 @@ read_mode func
 write_db $results/6_vt.odb
 
 # Flavor swaps change no wire, so the ECO stage's parasitics stand for this database too.
-file copy -force $results/6_eco.spef $results/6_vt.spef
+file copy -force $results/6_hold.spef $results/6_vt.spef
 
 # REPORTS
 report_stage vt

@@ -7,7 +7,7 @@ SLICE_RTL := $(shell echo 'source $(SLICE_FLOW)/setup.tcl; puts [join [concat $$
 SLICE_SETUP := $(SLICE_FLOW)/setup.tcl flow/lib/kit.tcl $(SLICE_FLOW)/func.sdc $(SLICE_FLOW)/shift.sdc flow/lib/load.tcl \
 	$(KIT_MANIFEST)
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice vt-slice final-slice gds-slice \
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice hold-slice vt-slice final-slice gds-slice \
 	check-slice clean-slice
 
 synth-slice: $(SLICE_BUILD)/1_synth.v
@@ -17,6 +17,7 @@ cts-slice: $(SLICE_BUILD)/4_cts.odb
 grt-slice: $(SLICE_BUILD)/5_grt.odb
 route-slice: $(SLICE_BUILD)/6_route.odb
 eco-slice: $(SLICE_BUILD)/6_eco.odb
+hold-slice: $(SLICE_BUILD)/6_hold.odb
 vt-slice: $(SLICE_BUILD)/6_vt.odb
 final-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
@@ -45,7 +46,10 @@ $(SLICE_BUILD)/stamps/route.md5: $(SLICE_BUILD)/5_grt.odb flow/lib/droute.tcl $(
 $(SLICE_BUILD)/stamps/eco.md5: $(SLICE_BUILD)/6_route.odb flow/lib/eco.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/vt.md5: $(SLICE_BUILD)/6_eco.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+$(SLICE_BUILD)/stamps/hold.md5: $(SLICE_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+	$(update_stamp)
+
+$(SLICE_BUILD)/stamps/vt.md5: $(SLICE_BUILD)/6_hold.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
 $(SLICE_BUILD)/stamps/final.md5: $(SLICE_BUILD)/6_vt.odb flow/lib/final.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
@@ -78,6 +82,11 @@ $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/stamps/route.md5
 $(SLICE_BUILD)/6_eco.odb: $(SLICE_BUILD)/stamps/eco.md5
 	$(call run_stage,$(SLICE_BUILD)/logs/6_eco.log,$(SLICE_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/eco.tcl)
+
+# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again.
+$(SLICE_BUILD)/6_hold.odb: $(SLICE_BUILD)/stamps/hold.md5
+	$(call run_stage,$(SLICE_BUILD)/logs/6_hold.log,$(SLICE_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/hold.tcl)
 
 # Threshold flavor swaps mend the last setup and slew misses without moving a wire.
 $(SLICE_BUILD)/6_vt.odb: $(SLICE_BUILD)/stamps/vt.md5

@@ -14,7 +14,7 @@ TOP_SLICE_VIEWS := $(wildcard build/slice/views/sgw_slice.lef) $(TOP_BUILD)/plac
 TOP_SLICE_TIMING := $(wildcard build/slice/views/sgw_slice_*.lib build/slice/views/sgw_slice_clock.txt \
 	build/slice/reports/final_clock.txt)
 
-.PHONY: power-sources-top synth-top floorplan-top place-top cts-top grt-top route-top eco-top vt-top final-top gds-top grt-trial-top clean-top
+.PHONY: power-sources-top synth-top floorplan-top place-top cts-top grt-top route-top eco-top hold-top vt-top final-top gds-top grt-trial-top clean-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/bumps.toml
@@ -23,6 +23,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 grt-top: $(TOP_BUILD)/5_grt.odb
 route-top: $(TOP_BUILD)/6_route.odb
 eco-top: $(TOP_BUILD)/6_eco.odb
+hold-top: $(TOP_BUILD)/6_hold.odb
 vt-top: $(TOP_BUILD)/6_vt.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
@@ -60,7 +61,10 @@ $(TOP_BUILD)/stamps/eco.md5: $(TOP_BUILD)/6_route.odb flow/lib/eco.tcl flow/top/
 		$(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/vt.md5: $(TOP_BUILD)/6_eco.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/hold.md5: $(TOP_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/stamps/vt.md5: $(TOP_BUILD)/6_hold.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/stamps/final.md5: $(TOP_BUILD)/6_vt.odb flow/lib/final.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
@@ -99,6 +103,11 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/route.md5
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco.md5
 	$(call run_stage,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/eco.tcl)
+
+# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again.
+$(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/stamps/hold.md5
+	$(call run_stage,$(TOP_BUILD)/logs/6_hold.log,$(TOP_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/hold.tcl)
 
 # Threshold flavor swaps mend the last setup and slew misses without moving a wire.
 $(TOP_BUILD)/6_vt.odb: $(TOP_BUILD)/stamps/vt.md5

@@ -223,6 +223,23 @@ if {[info exists slice_libs]} {
 set input_transitions {0 50 150 300 600}
 set output_min_max [expr {$corner eq "fast" ? "min" : "max"}]
 set derated [time_block $output_min_max $input_transitions]
+
+# The registers' clock arrivals for the clock file below, at three transitions of the clk pin, while the
+# derates still apply.
+set clock_pin_transitions {0 40 80}
+foreach transition $clock_pin_transitions {
+    set_input_transition $transition [get_ports clk]
+    update_arrivals
+    set clock_arrivals($transition) {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set arrival [clocked_arrival $pin rise max 1]
+        if {$arrival ne ""} {
+            lappend clock_arrivals($transition) $arrival
+        }
+    }
+}
+set_input_transition 0 [get_ports clk]
+update_arrivals
 unset_timing_derate
 set nominal [time_block max {0}]
 
@@ -511,29 +528,25 @@ if {[info exists added]} {
 }
 
 # CLOCK ARRIVAL
-# The mean late arrival of clk at the registers and macros, from the clk pin with no driving cell. A level
-# above balances its own registers against this level's, which arrive at the clock pin plus this mean. A
-# level with hardened blocks inside has no such figure, since their trees are not seen here.
+# The mean late arrival of clk at the registers and macros, from the clk pin with no driving cell, with the
+# derates, at each transition of the pin. A level above balances its own registers against this level's,
+# which arrive at the clock pin plus this mean at the pin's transition there. A level with hardened blocks
+# inside has no such figure, since their trees are not seen here.
 if {$corner eq "slow" && ![info exists slice_libs]} {
-    update_arrivals
-    set arrivals {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set arrival [clocked_arrival $pin rise max 1]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    if {![llength $arrivals]} {
+    if {![llength $clock_arrivals(0)]} {
         error "views: no register clocked by clk"
     }
-    set arrivals [lsort -real $arrivals]
+    set arrivals [lsort -real $clock_arrivals(0)]
     set channel [open $views/${design}_clock.txt w]
     puts $channel "# $design: late arrival of the rising clk edge at SS with the derates, from the clk pin, in ps."
     puts $channel "# Written by flow/lib/views.tcl. Run $run, commit $commit."
     puts $channel "sinks [llength $arrivals]"
     puts $channel [format "earliest %.1f" [lindex $arrivals 0]]
-    puts $channel [format "mean %.1f" [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]]
     puts $channel [format "latest %.1f" [lindex $arrivals end]]
+    foreach transition $clock_pin_transitions {
+        set values $clock_arrivals($transition)
+        puts $channel [format "mean at %d %.1f" $transition [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]]
+    }
     close $channel
     puts "views: $views/${design}_clock.txt"
 }

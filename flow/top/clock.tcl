@@ -740,15 +740,42 @@ for {set round 0} {$round < 2} {incr round} {
 if {![file exists $slice_clock_file]} {
     error "no slice clock arrival in $slice_clock_file"
 }
-set slice_tree_ps ""
+set slice_tree {}
 foreach line [split [read [open $slice_clock_file r]] \n] {
-    regexp {^mean ([-0-9.]+)$} $line -> slice_tree_ps
+    if {[regexp {^mean at ([0-9.]+) ([-0-9.]+)$} $line -> transition arrival]} {
+        lappend slice_tree $transition $arrival
+    }
 }
-if {$slice_tree_ps eq ""} {
-    error "no mean arrival in $slice_clock_file"
+if {[llength $slice_tree] < 4} {
+    error "no mean arrivals in $slice_clock_file"
 }
+
+# The slice's mean tree delay at the mean transition of its clock pins, between the file's points.
+proc slice_tree_ps {} {
+    global slice_pins slice_tree
+    set transitions {}
+    foreach iterm $slice_pins {
+        set pin [get_pins [iterm_name $iterm]]
+        lappend transitions [get_property $pin slew_max_rise]
+    }
+    set transition [mean $transitions]
+    lassign $slice_tree low low_arrival
+    if {$transition <= $low} {
+        return $low_arrival
+    }
+    foreach {high high_arrival} [lrange $slice_tree 2 end] {
+        if {$transition <= $high} {
+            return [expr {$low_arrival + ($transition - $low) / ($high - $low) * ($high_arrival - $low_arrival)}]
+        }
+        set low $high
+        set low_arrival $high_arrival
+    }
+    return $low_arrival
+}
+set slice_tree_ps [slice_tree_ps]
 puts [format "slice tree %.1f ps from its clock pin" $slice_tree_ps]
 for {set round 0} {$round < 3} {incr round} {
+    set slice_tree_ps [slice_tree_ps]
     set slices [expr {[mean [slice_pin_arrivals]] + $slice_tree_ps}]
     set top [mean [register_arrivals clk]]
     set count [steps [expr {abs($slices - $top)}] $round $balance_step_ps]
@@ -886,6 +913,7 @@ for {set s 0} {$s < 8} {incr s} {
     puts $channel [format "u_slice%d/clk         %6.1f  (budget %d)" $s [lindex $arrivals $s] $trunk_budget_ps]
 }
 puts $channel [format "slice pins spread    %6.1f" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+set slice_tree_ps [slice_tree_ps]
 puts $channel [format "slice registers      %6.1f  (pin mean + %.1f)" [expr {[mean $arrivals] + $slice_tree_ps}] $slice_tree_ps]
 foreach clock {clk clk_ctl} {
     set all [register_arrivals $clock]

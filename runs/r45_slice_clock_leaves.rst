@@ -87,5 +87,63 @@ The top's tree stage also balanced its registers against the slice pins plus a c
 on R15's slice. The slice's slow view session now writes its mean clock arrival (``sgw_slice_clock.txt``
 beside the views), and the top's tree stage reads it (commits ``900b611``, ``a4b1bc1``).
 
-R45 is the slice's ECO stage of commit ``d0949b4`` from R44's routed database, in the release clone. Its
-results are added below once its detailed route, the flavor swaps, the final stage and sign-off have run.
+Results
+-------
+
+R45 is the slice's ECO stage of commit ``d0949b4`` from R44's routed database, in the release clone, then
+the flavor swaps, the final stage and GDS. The split took the same five nets with six copies, and the
+detailed route ended with 0 violations (5,752 s). The flow read setup +0.6 ps after the flavor swaps. A
+session of the slice alone on the final SPEF finds no register clock pin over 50 ps at TT (R44: three leaf
+nets from 57.4 to 89.7 ps). ``signoff run signoff/sgw_slice.toml -j 8`` (``build/signoff/full_slice`` of
+the clone):
+
+::
+
+    FAIL  slack        34 of 36 items passed, 351 s
+            fail hold/func/FF: -0.009579 ns (at least 0), u_window.halo_port[13]/QN to u_halo.g_buffer[1].u_ram.u_macro/raddr_in[5]; 20 of 13544 endpoints miss, by 0.06044 ns in all
+            fail hold/shift/FF: -0.009579 ns (at least 0), u_window.halo_port[13]/QN to u_halo.g_buffer[1].u_ram.u_macro/raddr_in[5]; 20 of 19936 endpoints miss, by 0.06044 ns in all
+    PASS  clocks       10 of 10 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 1237 s
+    SIGNOFF FAIL sgw_slice (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, clock transitions included. The hold misses are a side effect of the split.
+The two copies of ``clknet_leaf_90_clk_regs`` hang on the trunk net ``clknet_4_12__leaf_clk_regs``, which
+also feeds the clock buffers of the halo buffer SRAMs. The ECO stage's route gave that net 28.3 um of M4
+(10.3 um in R24) and 133 um in all (98 um), and at SS its far end reaches 98.6 ps of transition at
+``clkbuf_sram_1/A`` (R24: 49.3 ps). The SRAMs are then clocked 16 ps later at SS, and their inputs, which
+the ECO stage had repaired to +8 ps on global routes, miss by 9.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - R24
+     - R44
+     - R45
+   * - worst register clock pin at TT (slice alone, flow SPEF)
+     - 35.5 ps
+     - 89.7 ps
+     - under 50 ps
+   * - sign-off
+     - PASS
+     - not run
+     - FAIL, hold -9.6 ps at FF (20 endpoints)
+   * - setup (flow, after the flavor swaps)
+     - +6.0 ps
+     - +2.2 ps
+     - +0.6 ps
+   * - register clock arrival at SS (flow)
+     - 194.7 to 238.1 ps
+     - 193.1 to 242.0 ps
+     - 193.2 to 241.4 ps
+
+The last hold misses of a routed database are now repaired on its extracted wiring by a stage of their
+own (``flow/lib/hold.tcl``, commit ``f1bcd6e``), which routes again only the nets that the repair changed.
+On R45's ECO database it found 473 endpoints below the 8 ps margin, the worst at -18.3 ps with both
+corners loaded, inserted 138 buffers and routed 873 nets again. R46 runs it in the release clone.
+
+The slow view session had also measured the slice's mean clock arrival after the derates were unset
+(170.7 ps against 183.7 ps with them), and the top's tree stage, running on R45's views, delayed every slice
+driver by two buffers for it. The file now gives the derated mean at clock pin transitions of 0, 40 and
+80 ps (183.7, 189.5 and 193.0 ps for R45), and the top reads it at its slice pins' mean transition
+(commit ``7cfe756``). That top tree stage was stopped.

@@ -460,11 +460,21 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r40_top_window_ready.rst``
    * - R45
      - slice
-     - release clone: ECO stage of commit ``d0949b4`` (clock leaf nets split before the detailed route) from R44's routed database
-     - running
-     - running
-     - running
+     - release clone: ECO stage of commit ``d0949b4`` (clock leaf nets split before the detailed route) from R44's routed database, flavor swaps, final, GDS, sign-off
+     - +0.6 (flow); met (sign-off)
+     - 0.0
+     - -9.6 at FF on 20 halo SRAM inputs (sign-off)
      - 0
+     - 0 router violations; sign-off DRC, LVS and routing pass
+     - 52.4% of the slice's rows
+     - ``r45_slice_clock_leaves.rst``
+   * - R46
+     - slice
+     - release clone: hold stage of commit ``f1bcd6e`` on R45's ECO database, then flavor swaps, final, GDS, sign-off; then the top from its tree stage
      - running
-     - as R44
+     - running
+     - running
+     - n/a
+     - running
+     - as R45
      - ``r45_slice_clock_leaves.rst``

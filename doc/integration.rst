@@ -9,7 +9,9 @@ Every port, register and transfer rule is given in *Ventoux-SGW ports and regist
 *Ventoux-SGW specification*.
 
 The block is not signed off. The slice passes sign-off on its own in run R24 (SIGNOFF PASS), and the
-slice's figures below come from that routed database unless a figure names another run. The top's figures
+slice's figures below come from that routed database unless a figure names another run. The slice rebuilt
+with the present flow, run R46, passes sign-off too (setup +0.8 ps, hold +4.0 ps), and the top is being
+rebuilt on its views, so the slice figures here will move to R46 with the top's. The top's figures
 come from run R42 in the same way. R42 took the routed top of run R35 through the ECO, flavor-swap and
 final stages with the flow of commit ``f786520``. Its sign-off meets setup in both modes at every corner
 and fails on a single endpoint, where hold at FF misses by 1.7 ps on a scan stitch. No transition is over
@@ -370,7 +372,7 @@ Trunk layers and transitions
      - Top or flat
    * - clock trunk wire on its layers
      - all of it
-     - 94.70% on M5-M6 (R24)
+     - 94.52% on M5-M6 (R24), 93.45% (R46)
      - 96.62% on M6-M7 (R42)
    * - data transition, SS
      - 150 ps
@@ -414,9 +416,9 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
   figure,
 - a flat clock transition of 89.7 to 92.9 ps at TT, at FF and in the shift mode (R42 with R44's slice),
   on a slice leaf net that R44's ECO stage routed on M2-M4; the ECO stage now splits such nets (R45),
-- clock trunk wire on its layers, 96.62% on M6-M7 at the top (R42) and 94.70% on M5-M6 in the slice
-  (R24), against all of it,
-- the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24),
+- clock trunk wire on its layers, 96.62% on M6-M7 at the top (R42) and 94.52% on M5-M6 in the slice
+  (R24; 93.45% in R46), against all of it,
+- the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24; 249.9 ps in R46),
 - the levels check of the top, open until a sign-off run of the slice judges the slice GDS that the top
   uses. The top's DRC passes in R42 on the 609 windows that the deck ran,
 - the release run of ``make signoff``, which is in progress.

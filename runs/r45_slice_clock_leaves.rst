@@ -147,3 +147,37 @@ The slow view session had also measured the slice's mean clock arrival after the
 driver by two buffers for it. The file now gives the derated mean at clock pin transitions of 0, 40 and
 80 ps (183.7, 189.5 and 193.0 ps for R45), and the top reads it at its slice pins' mean transition
 (commit ``7cfe756``). That top tree stage was stopped.
+
+R46
+---
+
+R46 is the hold stage of commit ``f1bcd6e`` on R45's ECO database in the release clone (7 routing
+threads), then the flavor swaps, the final stage and GDS. The stage found what the trial had found:
+
+::
+
+    hold: 946 endpoints below 8.0 ps on the detailed routes, worst -18.3 ps
+    [INFO RSZ-0032] Inserted 138 hold buffers.
+    hold: 873 nets routed again
+    [INFO DRT-0199]   Number of violations = 0.
+    hold: 0 endpoints below 0 ps after the repair
+
+(the first count adds both modes), in 2,384 s, most of it in the detailed router, which worked through
+every routing cell again while it kept the wires of untouched nets. The flavor swaps then found 22 setup
+endpoints and swapped 165 cells, and needed no slower flavor for hold. ``signoff run
+signoff/sgw_slice.toml -j 8`` (``build/signoff/full_slice`` of the clone):
+
+::
+
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  clocks       10 of 10 items passed, 637 s
+    PASS  ir           2 of 2 items passed, 1138 s
+    PASS  drc          3 of 3 items passed, 1215 s
+    figures: ... setup_slack_ns=0.000822 hold_slack_ns=0.003976 ...
+    SIGNOFF PASS sgw_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+so the slice built with the present flow is signed off: setup +0.8 ps at SS, hold +4.0 ps at FF, worst
+clock pin transition 47.0 ps at TT, static drop 0.46%. The flow reports its registers' clock arrival at
+193.2 to 241.5 ps at SS and the SRAMs' at up to 249.9 ps (skew 56.8 ps), over the slice's 230 ps share,
+and the own trunk check reads 93.45% on M5-M6 (200.0 um off the layers, pin stubs aside), both misses.
+The top has not yet been built on R46's views.

@@ -470,11 +470,11 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``r45_slice_clock_leaves.rst``
    * - R46
      - slice
-     - release clone: hold stage of commit ``f1bcd6e`` on R45's ECO database, then flavor swaps, final, GDS, sign-off; then the top from its tree stage
-     - running
-     - running
-     - running
+     - release clone: hold stage of commit ``f1bcd6e`` on R45's ECO database, flavor swaps, final, GDS, sign-off
+     - +0.8 (sign-off)
+     - 0.0
+     - +4.0 at FF (sign-off)
      - n/a
-     - running
-     - as R45
+     - 0 router violations; sign-off DRC, LVS and routing pass; SIGNOFF PASS
+     - 52.5% of the slice's rows
      - ``r45_slice_clock_leaves.rst``

@@ -181,3 +181,7 @@ clock pin transition 47.0 ps at TT, static drop 0.46%. The flow reports its regi
 193.2 to 241.5 ps at SS and the SRAMs' at up to 249.9 ps (skew 56.8 ps), over the slice's 230 ps share,
 and the own trunk check reads 93.45% on M5-M6 (200.0 um off the layers, pin stubs aside), both misses.
 The top has not yet been built on R46's views.
+
+The release clone's top then ran its tree stage on R46's views: the slice tree reads 187.0 ps at the mean
+transition of the slice pins, and one delay buffer ahead of every slice driver brings the slices' registers
+to 523.0 ps against the top's 531.8 ps.

@@ -179,7 +179,8 @@ Top ports
      - 16
      - out
      - clk
-     - scan chain outputs
+     - scan chain outputs, defined in scan mode only (in function they follow the chains' last flops
+       and must not be sampled)
 
 Handshakes
 ==========

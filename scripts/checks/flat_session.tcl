@@ -101,6 +101,48 @@ figure setup_tns_ps [format %.1f [total_negative_slack -max]]
 figure hold_wns_ps [format %.1f [worst_slack -min]]
 figure hold_tns_ps [format %.1f [total_negative_slack -min]]
 
+# A slice's timing view shows only the paths that enter or leave the slice, so the load-back check compares
+# the views with the worst flat path that is not inside one slice: a path through a slice pin, or a path from
+# a port or a register of the top.
+set slice_pins {}
+set prefixes {}
+foreach instance $::env(FLAT_INSTANCES) {
+    lappend slice_pins {*}[get_pins $instance/* -filter "name != clk"]
+    lappend prefixes $instance/
+}
+set top_starts [all_inputs]
+foreach register [all_registers] {
+    set name [get_full_name $register]
+    set inside 0
+    foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend top_starts $register
+    }
+}
+proc worst_outside {kind} {
+    global slice_pins top_starts
+    set worst ""
+    foreach selection [list [list -through $slice_pins] [list -from $top_starts]] {
+        foreach end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$selection] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "no $kind path outside the slices"
+    }
+    return $worst
+}
+figure setup_outside_ps [format %.1f [worst_outside max]]
+figure hold_outside_ps [format %.1f [worst_outside min]]
+
 # The worst paths of each check are written beside the figures, so that a miss can be read.
 set path_file [file rootname $figures]_paths.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 \

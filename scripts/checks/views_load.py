@@ -227,8 +227,8 @@ def main():
                              for pin, timed in pins.items() if not timed)
             setup = values["setup_wns_ps"][0]
             hold = values["hold_wns_ps"][0]
-            flat_setup = flat_figure(options, corner, "setup_wns_ps")
-            flat_hold = flat_figure(options, corner, "hold_wns_ps")
+            flat_setup = flat_figure(options, corner, "setup_outside_ps")
+            flat_hold = flat_figure(options, corner, "hold_outside_ps")
         except KeyError as error:
             check.error(label, f"no figure {error} from the session")
             continue
@@ -239,6 +239,12 @@ def main():
         check.row(f"connections dropped {label}", f"{len(dropped)}", "0", not dropped, " ".join(dropped[:4]))
         check.row(f"block pins untimed {label}", f"{len(untimed)}", "0", not untimed, " ".join(untimed[:4]))
         for kind, value, flat in (("setup", setup, flat_setup), ("hold", hold, flat_hold)):
+            # The fast view gives the early clock-to-output arrival, since it serves hold, so setup through a
+            # slice output reads better with it by construction.
+            if kind == "setup" and corner == "fast":
+                print(f"      setup {label} not compared: the fast view gives early clock-to-output arcs, for hold "
+                      f"(with views {value:.1f} ps, flat {flat:.1f} ps)")
+                continue
             worst = values.get(f"worst_{'max' if kind == 'setup' else 'min'}_path", (0, ""))[1]
             check.row(f"{kind} WNS with views {label}", f"{value:.1f} ps", f"flat {flat:.1f} ps",
                       value - flat <= options.tolerance, f"difference {value - flat:+.1f} ps, worst {worst}")

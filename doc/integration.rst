@@ -8,14 +8,12 @@ windows of its eight slices from its two long edges, where the stencil arithmeti
 Every port, register and transfer rule is given in *Ventoux-SGW ports and registers*, and the design in
 *Ventoux-SGW specification*.
 
-The block is not signed off. The slice passes sign-off on its own in run R24 (SIGNOFF PASS), and the
-slice's figures below come from that routed database unless a figure names another run. The slice rebuilt
-with the present flow, run R46, passes sign-off too (setup +0.8 ps, hold +4.0 ps), and the top is being
-rebuilt on its views, so the slice figures here will move to R46 with the top's. The top's figures
-come from run R42 in the same way. R42 took the routed top of run R35 through the ECO, flavor-swap and
-final stages with the flow of commit ``f786520``. Its sign-off meets setup in both modes at every corner
-and fails on a single endpoint, where hold at FF misses by 1.7 ps on a scan stitch. No transition is over
-its limit in sign-off.
+These notes describe release 1.0. Its slice is run R46 and its top run R47, built on R46's views, both in
+one clean build with the flow of the release commit. Every figure below comes from these two runs unless
+it names another. The slice passes the sign-off command, and the top passes every check of it but the
+record of its figures, which held an older power figure. The block is not signed off, since three of our own checks miss (see *Open items*): one clock net inside
+the slice exceeds the 80 ps clock transition, and part of the clock trunk wire at both levels lies below
+its assigned layers.
 
 Hand-off views
 ==============
@@ -54,9 +52,10 @@ Timing views
   without port drivers. ``write_timing_model`` gives the pins and arcs, but it sets the SDC's derates
   aside while it times the block. ``flow/lib/views.tcl`` therefore times every arc again with the
   derates and writes those figures. It also times each arc without them and stops if any differs from
-  the tool's own figure by more than 0.5 ps. The top's views of run R39 pass this comparison at every
-  corner. With the same script on the database of run R35, the largest differences were 0.445 ps (slow),
-  0.447 ps (typical) and 0.446 ps (fast). The slice's views are those of run R24.
+  the tool's own figure by more than 0.5 ps. In the release the largest differences are 0.395 ps (slow),
+  0.398 ps (typical) and 0.397 ps (fast) at the top, and 0.259, 0.258 and 0.261 ps in the slice. The
+  slice's views were written by the make of the top, which passes no run name, so their headers read
+  "Run unrecorded"; they are R46's.
 - Every arc carries the long-life derates. Do not apply a cell derate to ``sgw_top`` again at the
   accelerator top: give it ``set_timing_derate -cell_delay 1.0``, early and late, as our top does for
   ``sgw_slice``.
@@ -83,43 +82,50 @@ in OpenROAD with them, and counts cells without a view, connections that the dat
 pins without an arc. OpenROAD drops a connection to a pin that the abstract lacks without a message, so
 the check compares the database's connections with the netlist's. It then times the top with the slice's
 views and the hand-off SDC at each corner, against flat timing of the same netlists, parasitics and SDC
-(``scripts/checks/flat_timing.py``). A worst slack more than 10 ps better than the flat one fails.
+(``scripts/checks/flat_timing.py``). A view shows only the paths that enter or leave its slice, so the
+flat figure compared is the worst slack over paths through a slice pin or from a port or a top register.
+A worst slack more than 10 ps better with the views than flat fails. Setup at FF is printed and not
+compared, since the fast view gives the early clock-to-output arrival for hold.
 
-We ran the check on the hand-off views of run R39 (``make views-load`` with ``VIEWS_BUILD`` set to a folder
-of R39's views, netlists and parasitics and the slice's of run R24). Every pin and connection resolved: 940
-netlist pins on each of the eight slices, all of them in the abstract and in each timing view, no cell
-without a view and no connection dropped. The slack compared as follows.
+We ran the check on the hand-off views of the release (``make views-load`` on R47's views with R46's
+slice). Every pin and connection resolved: 940 netlist pins on each of the eight slices, all of them in
+the abstract and in each timing view, no cell without a view and no connection dropped. The slack compared
+as follows, and every compared row passes.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Worst slack in run R39 (ps)
+   * - Worst slack in R47 (ps)
      - SS
      - TT
      - FF
    * - setup, with the views
-     - -3.8
-     - 147.1
-     - 224.0
-   * - setup, flat
-     - -1.3
-     - 147.1
-     - 212.9
+     - 13.4
+     - 156.2
+     - 225.2 (not compared)
+   * - setup, flat, outside the slices
+     - 11.4
+     - 156.2
+     - 213.8
    * - hold, with the views
-     - 15.6
-     - 5.5
-     - -3.7
-   * - hold, flat
-     - 15.6
-     - 5.5
-     - -5.8
+     - 17.6
+     - 12.1
+     - 6.5
+   * - hold, flat, outside the slices
+     - 17.6
+     - 12.1
+     - 6.5
 
-One row fails: setup at FF reads 11.1 ps better with the views than flat, on the path from
-``fill_rst_n`` to ``fill_tready``, against the 10 ps that the check allows. Setup is signed off at SS,
-where the views read 2.5 ps worse than flat on ``win3_ready``. The worst hold at FF is on the window ready
-inputs in both, the paths to which run R42 added SLVT hold buffers. The views of R42 and of the final
-database have not been checked yet.
+Inside the slices the flat sessions read setup 4.6 ps at SS and hold 4.0 ps at FF, which the slice's own
+sign-off covers. At FF the views read setup 11.4 ps better than flat on the path from a slice register
+through the slice's scan output to a lockup latch, as the early clock-to-output arcs of the fast view make
+it. Before the comparison was limited to paths outside the slices, the same views failed this row, and at
+SS the flat figure was a path inside slice 4.
+
+With the fast view of R46 in place of the slow one (a folder of links to R47's views), the check fails
+at SS: setup reads 22.6 ps with the views against 11.4 ps flat. Hold then reads -56.0 ps with the views
+against 17.6 ps flat and passes, since the check fails a view only where it reads better than flat.
 
 On the older views of run R15 an abstract without its ``fill_valid`` pin failed three rows: 939 of 940
 netlist pins in the abstract, one pin where abstract and view disagree, and eight connections dropped.
@@ -134,10 +140,9 @@ in the same order, since the south row is the north row flipped about the x axis
 must place its matching pins opposite ours. The 6 um margins on the long edges hold the window port
 buffers.
 
-The table below was generated by ``scripts/pin_map.py`` from the routed top of run R15 and has not been
-regenerated since. We compared it with the abstract in the hand-off views of run R39, and every row
-matches in edge, layer, pin count and pin centers (72 rows, 3,341 pins). Positions are pin centers from
-the die's lower left corner.
+The table below is generated by ``scripts/pin_map.py`` (``make pin-map``) from the routed top. Written
+from run R47, it is the same as from run R15 (72 rows, 3,341 pins). Positions are pin centers from the
+die's lower left corner.
 
 .. include:: pin_map.rst
 
@@ -156,31 +161,30 @@ clusters are built to the same 595 ps so that the window port budgets hold.
      - Measured
      - Source
    * - ``clk`` at the eight slice clock pins
-     - 337.3 to 342.8 ps
-     - flow report of the final stage, R42
+     - 336.7 to 341.8 ps
+     - ``make views-load``, R47
    * - ``clk`` at the window port registers (728 per slice)
-     - 498.0 to 530.1 ps, skew 32.1 ps
-     - ``make views-load``, R39, summed with the slice's own arrival
+     - 502.9 to 529.8 ps, skew 26.9 ps
+     - ``make views-load``, R47, summed with the slice's own arrival
    * - ``clk`` at every register and SRAM pin, flat
-     - 467.6 to 549.6 ps, skew 82.0 ps
-     - ``make own-checks``, R42 with R44's slice
+     - 467.4 to 560.7 ps, skew 93.3 ps
+     - ``make own-checks``, R47
    * - ``clk_ctl`` at its registers, flat
-     - 501.5 to 505.5 ps, skew 4.0 ps
-     - ``make own-checks``, R42
+     - 502.1 to 505.9 ps, skew 3.8 ps
+     - ``make own-checks``, R47
 
 The window port registers are those that launch ``win{s}_data``, ``win{s}_tag``, ``win{s}_last`` and
 ``win{s}_valid`` and capture ``win{s}_ready``. Their figure adds the top's arrival at each slice pin to
 the slice's own arrival from its pin, so it leaves out the effect of the transition at the slice pins
-(up to 90 ps) on the slices' first clock buffers. In R42 the flat insertion delays and skews meet their
-limits on both clocks. R39's flat skew of 102.2 ps came from the flavor-swap stage, which then also
-swapped cells of the clock tree (run R40).
+on the slices' first clock buffers. The flat insertion delays and skews meet their limits on both clocks.
+The latest sink is an SRAM clock pin inside slice 1, and the earliest a top register.
 
 ``clk_ctl`` is made inside the block by ``sgw_clk_div`` and never reaches a pin. Its rising edges fall on
 every second ``clk`` rising edge, and ``ctl_phase`` is high in the ``clk`` cycle that ends on one, so a
 master on ``clk`` launches and captures AXI4-Lite on those edges. The divider restarts in either phase
-after a control reset, so the master aligns to ``ctl_phase`` again after each one. In R42 our ``clk_ctl``
+after a control reset, so the master aligns to ``ctl_phase`` again after each one. Our ``clk_ctl``
 registers are clocked within the spread of the ``clk`` registers (see the table). A master at 595 ps is up
-to 93.5 ps later than them, which counts against the setup of its outputs at our inputs and against its
+to 92.9 ps later than them, which counts against the setup of its outputs at our inputs and against its
 hold on our outputs.
 
 Port timing
@@ -189,8 +193,9 @@ Port timing
 Each budget is the delay outside the block, counted from the clock of the register at the far end, which
 we assume is at the mean insertion delay of our own registers of that clock. The hold budget is 0 ps on
 every port. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and a 5 fF load. Slack is from
-the sign-off timing of run R42 in the functional mode, with the slice's timing views of run R24. For each
-group it is the worst over the endpoints whose worst path starts or ends at a port of that group.
+the load-back sessions of ``make views-load`` on the views of run R47 in the functional mode, which time
+the top with the slice's timing views as sign-off does. For each group it is the worst over the endpoints
+whose worst path starts or ends at a port of that group.
 
 .. list-table::
    :header-rows: 1
@@ -205,63 +210,61 @@ group it is the worst over the endpoints whose worst path starts or ends at a po
    * - ``tgt_data``, ``tgt_valid``
      - 33
      - 500
-     - 62.1
-     - 42.6
-     - 10.4
+     - 22.6
+     - 73.3
+     - 30.2
    * - ``tgt_ready``
      - 1
      - 500
-     - 58.0
-     - 87.0
-     - 42.3
+     - 45.1
+     - 98.8
+     - 39.7
    * - ``fill_tdata``, ``fill_tlast``, ``fill_tvalid``
      - 258
      - 500
-     - 42.5
-     - 47.8
-     - 11.4
+     - 39.5
+     - 51.3
+     - 19.7
    * - ``fill_tready``
      - 1
      - 500
-     - 52.7
-     - 136.6
-     - 62.2
+     - 77.1
+     - 121.8
+     - 50.4
    * - ``win{s}_data``, ``_tag``, ``_last``, ``_valid``
      - 2,896
      - 400
-     - 227.9
-     - 205.9
-     - 98.8
+     - 229.2
+     - 200.6
+     - 89.3
    * - ``win{s}_ready``
      - 8
      - 400
-     - 7.2
-     - 79.2
-     - 2.2
+     - 20.8
+     - 79.0
+     - 14.7
    * - AXI4-Lite inputs
      - 65
      - 1,000
-     - 689.5
-     - 46.7
-     - 11.9
+     - 691.2
+     - 47.0
+     - 12.2
    * - AXI4-Lite outputs
      - 37
      - 1,000
-     - 476.2
-     - 102.3
-     - 50.0
+     - 485.0
+     - 108.4
+     - 52.2
    * - ``ctl_phase``
      - 1
      - 500
-     - 289.1
-     - 137.9
-     - 63.9
+     - 284.2
+     - 138.0
+     - 57.5
 
 The worst ``win{s}_ready`` setup slack is at ``win3_ready``, and the worst hold slack at FF is at
 ``win1_ready``. Each window ready input passes an SLVT hold buffer of the ECO stage on its way to the
-slice pin. The slice's timing views of run R24 read hold on the slice inputs up to 17 ps more
-optimistically than the present views script does on the same database (see *Open items*), so the hold
-figures at FF on the target, fill and window ready inputs rest on views that are being replaced.
+slice pin.
 
 The scan ports are timed in the shift mode (see *Test*), and the resets have only a bound on the wire
 to their synchronizers.
@@ -289,25 +292,26 @@ the specification: 3.0 mW per bank, 2.0 mW per table and 1.5 mW per halo buffer,
      - Run
    * - slice (0.6% share)
      - 0.46%
-     - 0.40%
-     - R24, sign-off
+     - 0.44%
+     - R46, sign-off
    * - top (1.4% share)
-     - 0.65%
-     - 0.66%
-     - R42, sign-off
+     - 1.22%
+     - 1.22%
+     - R47, sign-off
    * - sum (2%)
-     - 1.11%
-     - 1.07%
-     - R42 and R24, ``scripts/checks/ir_drop.py``
+     - 1.68%
+     - 1.66%
+     - R47 and R46, ``scripts/checks/ir_drop.py``
 
 Test
 ====
 
 The block has sixteen scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted with ``scan_mode``
 and ``scan_en`` high and ``clk`` at 100 MHz. Chain k runs through about 350 of the top's flops and then
-chain k mod 8 of the four slices of one row, west to east. In run R15 the chains held 3,518 to 3,531 flops
+chain k mod 8 of the four slices of one row, west to east. In run R47 the chains hold 3,522 to 3,537 flops
 each, with four lockup latches (``DLLx1``) per chain, one where it enters each slice, and the shift
-simulation of the routed netlists passed on all sixteen. Every flop is an ``SDFH`` with an inverted output,
+simulation of the routed netlists passes on all sixteen (and on the slice's eight chains of 795 to 797
+flops in R46). Every flop is an ``SDFH`` with an inverted output,
 so each flop inverts the shifted data.
 
 The shift-mode SDC assumes a tester that drives ``scan_in`` and ``scan_en`` and samples ``scan_out`` on
@@ -368,60 +372,45 @@ Trunk layers and transitions
 
    * - Figure
      - Required
-     - Slice
-     - Top or flat
+     - Slice (R46)
+     - Top or flat (R47)
    * - clock trunk wire on its layers
      - all of it
-     - 94.52% on M5-M6 (R24), 93.45% (R46)
-     - 96.62% on M6-M7 (R42)
+     - 93.45% on M5-M6
+     - 95.96% on M6-M7
    * - data transition, SS
      - 150 ps
-     - 145.2 ps (R24)
-     - 146.3 ps flat (R42)
-   * - clock transition, SS, functional mode
+     - 141.6 ps
+     - 141.6 ps flat
+   * - clock transition at register clock pins, TT
      - 80 ps
-     - 40.4 ps (R13)
-     - 72.6 ps flat (R42)
-   * - clock transition, every corner and mode
-     - 80 ps
+     - 47.0 ps (sign-off)
      - n/a
-     - 92.9 ps flat (R42, shift mode at SS), a miss
+   * - clock transition at every pin of a clock net, every corner and mode
+     - 80 ps
+     - 104.1 ps at SS
+     - 104.1 ps flat at SS, 105.0 ps at FF, a miss
 
-The top and flat figures, and the slice's trunk share, come from ``make own-checks`` on run R42, whose
-build folder held the top of R42 (built with the slice's views of R24) and the slice netlist, SPEF and
-database of run R44. The flat clock transition misses at TT and FF and in the shift mode, 89.7 to 92.9 ps
-at ``u_slice0/u_face_server.u_queue.entry_data[1][92]/CLK``, on R44's leaf net
-``clknet_leaf_90_clk_regs``, which R44's ECO stage routed 118 um long on M2-M4. The ECO stage now splits
-such leaf nets, and R45 rebuilds the slice with it. The clock trunk layers miss at both levels.
+The slice figures come from R46's sign-off and from ``make own-checks``, the top and flat figures from
+``make own-checks`` on R47. The clock transition miss lies inside the slice, at the far end of the trunk
+net ``clknet_4_12__leaf_clk_regs`` (at ``clkbuf_leaf_90_clk_regs_copy_2/A``), which carries two driver
+copies that the ECO stage split off a long leaf net, and it reads the same in every slice instance. Most of
+the trunk wire off its layers joins two nearby pins of a net on M2-M4 (152.4 of 200.0 um in the slice,
+397.2 of 404.8 um at the top).
 
 Open items
 ==========
 
 Each miss stands in ``signoff/pending`` with its figure and cause. Those that reach the integrator are:
 
-- hold of -1.7 ps at FF in both modes on one scan stitch, from
-  ``u_fill_dist.g_stage[3].g_end.u_stage.out_data[185]`` to ``u_rsp_xbar.g_source[2].u_center.skid_data[30]``,
-  the only failing endpoint of the top's sign-off (R42). Run R43, whose ECO stage repairs hold again after
-  its last slew repair, passes the sign-off slack, electrical, routing and LVS checks, and its other
-  checks have not been run,
-- the slice's timing views of R24, which read hold on the slice inputs up to 17 ps more optimistically
-  than the present views script on the same database. The top of R42 was built and signed off with them,
-  so the top is rebuilt on the views of the rebuilt slice,
-- flat timing has not been measured on one consistent build. R42's own checks read R44's slice: setup
-  -11.9 ps at SS on the window ready inputs and hold -9.0 ps at FF on slice scan stitches into
-  ``u_face_server.u_queue.entry_data[1][92]``. The flat session takes the port reference from the mean
-  over every register of the block, the slices' included, and sign-off from the top's own registers. The
-  top's tree stage now balances its registers against the slice's measured mean arrival, so that the two
-  references meet. An integrator who builds the abutted clusters to the block-wide mean sees the flat
-  figure,
-- a flat clock transition of 89.7 to 92.9 ps at TT, at FF and in the shift mode (R42 with R44's slice),
-  on a slice leaf net that R44's ECO stage routed on M2-M4; the ECO stage now splits such nets (R45),
-- clock trunk wire on its layers, 96.62% on M6-M7 at the top (R42) and 94.52% on M5-M6 in the slice
-  (R24; 93.45% in R46), against all of it,
-- the slice's own insertion delay of 238.1 ps, over its 230 ps share (R24; 249.9 ps in R46),
-- the levels check of the top, open until a sign-off run of the slice judges the slice GDS that the top
-  uses. The top's DRC passes in R42 on the 609 windows that the deck ran,
-- the release run of ``make signoff``, which is in progress.
+- a clock transition of 104.1 ps at SS (105.0 ps at FF) against 80 ps, at the far end of one trunk net in
+  every slice. Its sinks are two leaf clock buffers and the halo buffers' clock buffers, and the slice's
+  hold and the flat hold pass with it,
+- clock trunk wire on its layers, 93.45% on M5-M6 in the slice and 95.96% on M6-M7 at the top, against
+  all of it,
+- the slice's own insertion delay of 249.9 ps, over its 230 ps share. The block's flat insertion of
+  560.7 ps meets the 595 ps target,
+- the scan ports' tester timing. The shift-mode SDC gives ``scan_in``, ``scan_en`` and ``scan_out`` 0 to
+  5 ns, and a tester timing has not been set.
 
-Flat hold in the shift mode at SS and TT passes in R42 (+19.5 and +5.1 ps), and flat setup passes in the
-shift mode at every corner.
+The top's DRC was run by the sign-off command on DRC_WINDOWS.

@@ -478,3 +478,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 router violations; sign-off DRC, LVS and routing pass; SIGNOFF PASS
      - 52.5% of the slice's rows
      - ``r45_slice_clock_leaves.rst``
+   * - R47
+     - top
+     - release clone: the top's tree stage and everything after it on R46's views, to GDS; sign-off, own checks, scan, views and load-back of both levels
+     - +13.4 (sign-off)
+     - 0.0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC (609 windows), LVS and routing pass; SIGNOFF FAIL on the record check only
+     - 69.3% of the top's core with the slices
+     - ``r47_top_release.rst``

@@ -183,6 +183,13 @@ the slice. Our transition check counts every pin that a clock propagates through
 buffer inputs. The ECO stage splits leaf nets on their sinks' transition only, and does not look at the
 trunk net that the copies are hung on.
 
+A trial of a second split pass for trunk nets, on R44's routed slice routed globally again as the ECO
+stage does, shows that the global routes do not foresee this edge. After the six leaf copies the worst
+trunk net on the global routes read 65.6 ps (``clknet_4_1__leaf_clk_regs``), and a pass at 60 ps split
+five trunk nets with 11 copies, none of them ``clknet_4_12__leaf_clk_regs``, which stayed under 60 ps. Its 104.1 ps comes from the detailed route, where R45's ECO stage
+gave it 28.3 um of M4. A fix therefore has to act on the detailed routes, as the hold stage does, and was
+not made.
+
 Views
 -----
 

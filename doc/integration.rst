@@ -10,8 +10,7 @@ Every port, register and transfer rule is given in *Ventoux-SGW ports and regist
 
 These notes describe release 1.0. Its slice is run R46 and its top run R47, built on R46's views, both in
 one clean build with the flow of the release commit. Every figure below comes from these two runs unless
-it names another. The slice passes the sign-off command, and the top passes every check of it but the
-record of its figures, which held an older power figure. The block is not signed off, since three of our own checks miss (see *Open items*): one clock net inside
+it names another. Both levels pass the sign-off command (SIGNOFF PASS). The block is not signed off, since three of our own checks miss (see *Open items*): one clock net inside
 the slice exceeds the 80 ps clock transition, and part of the clock trunk wire at both levels lies below
 its assigned layers.
 

@@ -81,16 +81,24 @@ under it (commit ``810b375`` removes it and the levels row), and was run again:
 
 Setup is met by 13.4 ps and hold by 6.5 ps (at FF), in both modes at every corner. The levels check passes
 now that a sign-off run of the slice (R46) has judged the slice GDS in the same build folder. The record
-check compares the run's figures with ``runs/signoff.csv``, which held R42's power of 7.27 mW. The top's
-power now counts the eight slices, 8 x 51.72 mW of R46 and the top's own 7.3 mW, 421.08 mW in all. Commit
+check compares the run's figures with ``runs/signoff.csv``, which held R42's power of 7.27 mW. The new
+421.08 mW is what eight slices of R46 (51.72 mW each) and the top's own 7.3 mW add up to, so the top's
+figure now counts the slices. Commit
 ``2e5f910`` records the figures of R46 and R47, and the command was run a third time:
 
 ::
 
-    (in progress)
+    PASS  slack        30 of 30 items passed, 752 s
+    PASS  drc          3 of 3 items passed, 4534 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sgw_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The static drop of the top is 1.220% on VDD and 1.215% on VSS, within its 1.4% share (R42: 0.65%, which
-did not count the slices' current).
+with ``-j 12``. The DRC deck ran on 609 of the die's 3,045 windows, as in R42, and 1,118,220
+markers lie in 18 rules that stock blocks break too, which the command does not judge.
+
+The static drop of the top is 1.220% on VDD and 1.215% on VSS, within its 1.4% share (R42: 0.65%, with the
+top's power at 7.27 mW).
 
 Own checks and scan
 -------------------

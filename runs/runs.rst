@@ -485,6 +485,6 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0.0
      - +6.5 at FF (sign-off)
      - 0
-     - 0 router violations; sign-off DRC (609 windows), LVS and routing pass; SIGNOFF FAIL on the record check only
+     - 0 router violations; sign-off DRC (609 windows), LVS and routing pass; SIGNOFF PASS (after a run that failed only the record check)
      - 69.3% of the top's core with the slices
      - ``r47_top_release.rst``

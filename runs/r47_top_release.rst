@@ -195,8 +195,19 @@ A trial of a second split pass for trunk nets, on R44's routed slice routed glob
 stage does, shows that the global routes do not foresee this edge. After the six leaf copies the worst
 trunk net on the global routes read 65.6 ps (``clknet_4_1__leaf_clk_regs``), and a pass at 60 ps split
 five trunk nets with 11 copies, none of them ``clknet_4_12__leaf_clk_regs``, which stayed under 60 ps. Its 104.1 ps comes from the detailed route, where R45's ECO stage
-gave it 28.3 um of M4. A fix therefore has to act on the detailed routes, as the hold stage does, and was
-not made.
+gave it 28.3 um of M4. A fix therefore has to act on the detailed routes.
+
+A second trial split such nets in the hold stage instead, on R45's ECO database (the input of R46's hold
+stage), with the grouping and copying of the ECO stage moved into a file of their own. A clock net whose
+loads pass 70 ps on the extracted wiring was split after the hold repair, its driver and copies placed
+with the hold buffers, and its nets routed again with the others (12 router threads, 1,892 s, 0
+violations). Only ``clknet_4_12__leaf_clk_regs`` was over the limit, at 104.1 ps, and it took four
+copies, its driver moving to the first group (loads 1+1+2+3+1). On the new extraction the worst clock
+input pin of the slice alone reads 78.8 ps (``clkbuf_0_clk/A``, on the port net, which the top drives in
+the block), the net above the split reads 69.7 ps at ``clkbuf_4_12__f_clk_regs/A``, and setup is met by
+0.8 ps. Hold, repaired before the split, misses at 32 endpoints by up to 6.1 ps (scan stitches into
+``u_window.u_skid``), so the split has to come before the hold repair, or the repair has to run again
+after it. The flow was not changed.
 
 Views
 -----

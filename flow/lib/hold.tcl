@@ -1,14 +1,40 @@
 # The clock tree is built, so the constraints take propagated clocks.
 set ::clock_tree_built 1
-set stage_input 6_eco.odb
+
+# TWO PASSES
+# The first pass repairs hold on the detailed routes and splits clock nets that the detailed route drew
+# too long (see LONG CLOCK NETS). A split moves the clock arrival at the registers below the net, and a
+# repair cannot follow a split in the same session (EST-0104, inconsistent parasitics state), so a second
+# pass, a session of its own on the first pass's extracted wiring, repairs hold again. Where the first
+# pass split no net, the second copies its result.
+set hold_pass [expr {[info exists ::env(FLOW_HOLD_PASS)] ? $::env(FLOW_HOLD_PASS) : 1}]
+if {$hold_pass == 1} {
+    set stage_input 6_eco.odb
+    set stage_output 6_split
+} else {
+    set stage_input 6_split.odb
+    set stage_output 6_hold
+}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
     set_thread_count $::env(FLOW_ROUTE_THREADS)
 }
 set block [ord::get_db_block]
-report_stage hold_before
+set split_list $results/6_split.nets
+if {$hold_pass == 2 && ![file exists $split_list]} {
+    error "hold: no list of split clock nets from the first pass ($split_list)"
+}
+if {$hold_pass == 2 && [string trim [exec cat $split_list]] eq ""} {
+    puts "hold: the first pass split no clock net, so its result stands"
+    file copy -force $results/6_split.odb $results/6_hold.odb
+    file copy -force $results/6_split.spef $results/6_hold.spef
+    report_stage hold
+    exit
+}
+report_stage [expr {$hold_pass == 1 ? "hold_before" : "split_hold_before"}]
 
 # HOLD ON THE DETAILED ROUTES
 # The ECO stage repairs hold on global routes, and its detailed route can still move a clock. In run R45
@@ -38,7 +64,33 @@ lassign [hold_endpoints $hold_margin_ps] count worst
 puts [format "hold: %d endpoints below %.1f ps on the detailed routes, worst %s ps" $count $hold_margin_ps \
     [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
 
-if {$count} {
+# LONG CLOCK NETS ON THE DETAILED ROUTES
+# The ECO stage hangs the copies of a split leaf on the trunk net above it, and its detailed route can draw
+# that net long on M4. In run R46 clknet_4_12__leaf_clk_regs reached 104.1 ps at SS at its far buffer
+# inputs, against the 80 ps limit, where the global routes had read it under 60 ps. In the first pass, a
+# clock net whose loads pass clock_slew_limit_ps on the extracted wiring is split in the same way as the
+# ECO stage's leaves, after the hold repair, since a repair stops on database edits made outside it. The
+# second pass only reports such nets.
+set clock_slew_limit_ps 70.0
+set clock_group_radius_um 15.0
+set long_clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [clock_loads $net 0] points slew
+    if {$slew > $clock_slew_limit_ps} {
+        lappend long_clock_nets [list $net $points $slew]
+        puts [format "hold: clock net %s at %.1f ps on the detailed routes" [$net getName] $slew]
+    }
+}
+puts "hold: [llength $long_clock_nets] clock nets over $clock_slew_limit_ps ps on the detailed routes"
+if {$hold_pass == 2} {
+    set long_clock_nets {}
+}
+
+set changes [expr {$count || [llength $long_clock_nets]}]
+if {$changes} {
     # The repair needs global routes to route its buffers incrementally.
     if {![info exists route_global_options]} {
         set route_global_options {-congestion_iterations 100}
@@ -66,10 +118,21 @@ if {$count} {
     repair_timing -hold -hold_margin $hold_margin_ps
     read_mode func
 
-    # Only the new buffers move.
+    set split_drivers {}
+    set split_nets {}
+    foreach long $long_clock_nets {
+        lassign $long net points slew
+        lappend split_drivers [[[$net getFirstOutput] getInst] getName]
+        lassign [split_clock_net $block $net $points $clock_group_radius_um] copies sizes
+        lappend split_nets [$net getName]
+        puts [format "hold: clock net %s at %.1f ps split, loads %s" [$net getName] $slew $sizes]
+    }
+
+    # Only the new cells and the drivers of split nets, which can move to their first group, are placed.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[info exists placed_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"
+                && [$inst getName] ni $split_drivers} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -99,18 +162,25 @@ if {$count} {
         incr rerouted
     }
     puts "hold: $rerouted nets routed again"
-    detailed_route -output_drc $reports/hold_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${stage_output}_drc.rpt -verbose 1
 }
 
 # The database is written before extraction, which drops the router's patches.
-write_db $results/6_hold.odb
+write_db $results/$stage_output.odb
+if {$hold_pass == 1} {
+    set channel [open $split_list w]
+    if {[info exists split_nets] && [llength $split_nets]} {
+        puts $channel [join $split_nets \n]
+    }
+    close $channel
+}
 
 # REPORTS
-if {$count} {
-    extract_routed $results/6_hold.spef
+if {$changes} {
+    extract_routed $results/$stage_output.spef
     lassign [hold_endpoints 0.0] count worst
     puts "hold: $count endpoints below 0 ps after the repair"
 } else {
-    file copy -force $results/6_eco.spef $results/6_hold.spef
+    file copy -force $results/[file rootname $stage_input].spef $results/$stage_output.spef
 }
-report_stage hold
+report_stage [expr {$hold_pass == 1 ? "split" : "hold"}]

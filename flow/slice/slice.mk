@@ -43,10 +43,12 @@ $(SLICE_BUILD)/stamps/grt.md5: $(SLICE_BUILD)/4_cts.odb flow/lib/route.tcl flow/
 $(SLICE_BUILD)/stamps/route.md5: $(SLICE_BUILD)/5_grt.odb flow/lib/droute.tcl $(SLICE_SETUP) FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/eco.md5: $(SLICE_BUILD)/6_route.odb flow/lib/eco.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+$(SLICE_BUILD)/stamps/eco.md5: $(SLICE_BUILD)/6_route.odb flow/lib/eco.tcl flow/lib/clock_split.tcl flow/lib/report.tcl \
+		$(SLICE_SETUP) FORCE
 	$(update_stamp)
 
-$(SLICE_BUILD)/stamps/hold.md5: $(SLICE_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
+$(SLICE_BUILD)/stamps/hold.md5: $(SLICE_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/clock_split.tcl flow/lib/report.tcl \
+		$(SLICE_SETUP) FORCE
 	$(update_stamp)
 
 $(SLICE_BUILD)/stamps/vt.md5: $(SLICE_BUILD)/6_hold.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(SLICE_SETUP) FORCE
@@ -83,9 +85,14 @@ $(SLICE_BUILD)/6_eco.odb: $(SLICE_BUILD)/stamps/eco.md5
 	$(call run_stage,$(SLICE_BUILD)/logs/6_eco.log,$(SLICE_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/eco.tcl)
 
-# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again.
+# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again. The
+# first pass also splits clock nets that the detailed route drew too long; the second repairs hold after it.
 $(SLICE_BUILD)/6_hold.odb: $(SLICE_BUILD)/stamps/hold.md5
-	$(call run_stage,$(SLICE_BUILD)/logs/6_hold.log,$(SLICE_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(call run_stage,$(SLICE_BUILD)/logs/6_split.log,$(SLICE_ENV) FLOW_HOLD_PASS=1 \
+		FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/hold.tcl)
+	$(call run_stage,$(SLICE_BUILD)/logs/6_hold.log,$(SLICE_ENV) FLOW_HOLD_PASS=2 \
+		FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/hold.tcl)
 
 # Threshold flavor swaps mend the last setup and slew misses without moving a wire.

@@ -57,11 +57,13 @@ $(TOP_BUILD)/stamps/route_grt.md5: $(TOP_BUILD)/4_cts.odb flow/lib/route.tcl flo
 $(TOP_BUILD)/stamps/route.md5: $(TOP_BUILD)/5_grt.odb flow/lib/droute.tcl $(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/eco.md5: $(TOP_BUILD)/6_route.odb flow/lib/eco.tcl flow/top/eco_ports.tcl flow/lib/report.tcl \
+$(TOP_BUILD)/stamps/eco.md5: $(TOP_BUILD)/6_route.odb flow/lib/eco.tcl flow/lib/clock_split.tcl flow/top/eco_ports.tcl \
+		flow/lib/report.tcl \
 		$(TOP_SETUP) FORCE
 	$(update_stamp)
 
-$(TOP_BUILD)/stamps/hold.md5: $(TOP_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
+$(TOP_BUILD)/stamps/hold.md5: $(TOP_BUILD)/6_eco.odb flow/lib/hold.tcl flow/lib/clock_split.tcl flow/lib/report.tcl \
+		$(TOP_SETUP) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/stamps/vt.md5: $(TOP_BUILD)/6_hold.odb flow/lib/eco_vt.tcl flow/lib/report.tcl $(TOP_SETUP) FORCE
@@ -104,9 +106,12 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/stamps/eco.md5
 	$(call run_stage,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/eco.tcl)
 
-# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again.
+# Hold misses left on the detailed routes are repaired, and only the changed nets are routed again. The
+# first pass also splits clock nets that the detailed route drew too long; the second repairs hold after it.
 $(TOP_BUILD)/6_hold.odb: $(TOP_BUILD)/stamps/hold.md5
-	$(call run_stage,$(TOP_BUILD)/logs/6_hold.log,$(TOP_ENV) FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(call run_stage,$(TOP_BUILD)/logs/6_split.log,$(TOP_ENV) FLOW_HOLD_PASS=1 FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) flow/lib/hold.tcl)
+	$(call run_stage,$(TOP_BUILD)/logs/6_hold.log,$(TOP_ENV) FLOW_HOLD_PASS=2 FLOW_ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) flow/lib/hold.tcl)
 
 # Threshold flavor swaps mend the last setup and slew misses without moving a wire.

@@ -70,8 +70,10 @@ puts [format "hold: %d endpoints below %.1f ps on the detailed routes, worst %s 
 # inputs, against the 80 ps limit, where the global routes had read it under 60 ps. In the first pass, a
 # clock net whose loads pass clock_slew_limit_ps on the extracted wiring is split in the same way as the
 # ECO stage's leaves, after the hold repair, since a repair stops on database edits made outside it. The
-# second pass only reports such nets.
-set clock_slew_limit_ps 70.0
+# second pass only reports such nets. The limit leaves 5 ps below the 80 ps limit for the other corners
+# (105.0 ps at FF for 104.1 ps at SS in R47) and lies above the top's worst clock pin of R47 (72.1 ps at
+# SS, clock_east_repeater/A, flat), whose repeater nets feed the slices and are balanced by the tree stage.
+set clock_slew_limit_ps 75.0
 set clock_group_radius_um 15.0
 set long_clock_nets {}
 foreach net [$block getNets] {

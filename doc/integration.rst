@@ -313,8 +313,10 @@ simulation of the routed netlists passes on all sixteen (and on the slice's eigh
 flops in R46). Every flop is an ``SDFH`` with an inverted output,
 so each flop inverts the shifted data.
 
-The shift-mode SDC assumes a tester that drives ``scan_in`` and ``scan_en`` and samples ``scan_out`` on
-``clk`` with 5.0 ns each way, and drives and samples the functional ports with their functional budgets.
+The shift-mode SDC assumes a tester that drives ``scan_in`` and ``scan_en`` at any time from the ``clk``
+edge to 5.0 ns after it, strobes ``scan_out`` 5.0 ns before the next edge and needs it held until that edge,
+and drives and samples the functional ports with their functional budgets. The delays count from the
+registers' mean clock arrival, as every port budget does.
 In function ``scan_mode`` and ``scan_en`` are tied to 0.
 
 Resets
@@ -409,7 +411,7 @@ Each miss stands in ``signoff/pending`` with its figure and cause. Those that re
   all of it,
 - the slice's own insertion delay of 249.9 ps, over its 230 ps share. The block's flat insertion of
   560.7 ps meets the 595 ps target,
-- the scan ports' tester timing. The shift-mode SDC gives ``scan_in``, ``scan_en`` and ``scan_out`` 0 to
-  5 ns, and a tester timing has not been set.
+- the functional false path to ``scan_out``, which rests on the port's definition (sampled in scan mode
+  only); no testbench assertion covers it.
 
 The top's DRC was run by the sign-off command on DRC_WINDOWS.

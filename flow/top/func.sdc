@@ -80,6 +80,7 @@ set_output_delay {*}$control -max 1000 $axil_outputs
 set_output_delay {*}$control -min 0 $axil_outputs
 
 # SCAN
+# scan_in keeps the functional ports' 0.5 ns budget. With scan_en held at 0, no flop takes it in this mode.
 set_input_delay {*}$core -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 500 [get_ports scan_out[*]]

@@ -52,6 +52,11 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival clk_ctl]
 
 # SCAN
+# The tester drives scan_in and scan_en at any time from the clk edge to 5 ns after it, half of the 10 ns
+# shift period, so their input delay spans 0 to 5 ns: the maximum times the first flops' setup for a drive
+# as late as mid-cycle, and the minimum their hold for a drive at the edge itself. It strobes scan_out 5 ns
+# before the next edge and needs it held until that edge, so scan_out's output delay is 5 ns at most and
+# 0 ns at least. Like every port budget, the delays count from the registers' mean clock arrival.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 5000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

@@ -488,3 +488,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 router violations; sign-off DRC (609 windows), LVS and routing pass; SIGNOFF PASS (after a run that failed only the record check)
      - 69.3% of the top's core with the slices
      - ``r47_top_release.rst``
+   * - R48
+     - slice
+     - ECO stage of commit ``bd86cd9`` (same database as R45's), hold stage in two passes (long clock net split, hold repaired again), flavor swaps, final, GDS, views, sign-off
+     - +0.7 (sign-off)
+     - 0.0
+     - +6.4 at FF (sign-off)
+     - n/a
+     - 0 router violations; sign-off DRC, LVS and routing pass; SIGNOFF PASS
+     - 52.6% of the slice's rows
+     - ``r48_clock_split.rst``

@@ -611,7 +611,10 @@ foreach leaf $leaves {
 puts [format "leaf buffers moved up the tree: %d (median %.1f ps)" $retapped $median]
 
 # Moves can leave a tree buffer that drives nothing, which the global router gives no guide and the
-# detailed router then stops on (DRT-0222). Such buffers are taken out, up the tree.
+# detailed router then stops on (DRT-0222). Such buffers are taken out, up the tree. The search goes on
+# through the clock gates, since the trees of gated clocks have buffers too: in run R48 the register moves
+# left clkbuf_2_0__f_u_req_xbar.g_source[2].u_center.main_clk, under a gate, driving nothing, and the
+# detailed route stopped on it.
 proc remove_idle_buffers {} {
     global clock_net
     set removed 0
@@ -623,7 +626,15 @@ proc remove_idle_buffers {} {
             set queue [lrange $queue 1 end]
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+                if {[$iterm getIoType] ne "INPUT"} continue
+                if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set gated [[$inst findITerm GCLK] getNet]
+                    if {$gated ne "NULL"} {
+                        lappend queue $gated
+                    }
+                    continue
+                }
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
                 set output [[$inst findITerm Y] getNet]
                 set loads 0
                 if {$output ne "NULL"} {

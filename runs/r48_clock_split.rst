@@ -115,3 +115,27 @@ Other probes
 - The top's off-layer clock trunk wire (R47): the longest piece, 46.3 um on ``net61913``, is already in the
   route stage's global routes (``5_grt.guide`` holds 22.2 um of M4 and several M5 pieces for that net), so
   there too the global router, not only the detailed router, leaves the clock layer range.
+
+Scan shift simulation of the slice on R48's netlist (``tests/scan/run.sh slice build/slice/final.v``):
+
+::
+
+    SCAN PASS slice: 8 chains, lengths 797 797 797 797 797 797 797 795, 2455 shift cycles, 2 runs
+
+Top
+---
+
+The top ran again from its floorplan, since its constraints changed (commit ``bd86cd9``, comments only) and
+the slice's clock file changed; its synthesis gave the same netlist. Floorplan 739 s, placement 1,465 s,
+tree 1,231 s (registers of ``clk`` at 512.0 to 549.7 ps at SS on global routes, as in R47), global route
+1,867 s (setup -26.1 ps after repair, -34.6 ps in R47). The detailed route then stopped at once:
+
+::
+
+    [ERROR DRT-0222] Pin clkbuf_2_0__f_u_req_xbar.g_source\[2\].u_center.main_clk/Y is not visited by any guide
+
+That buffer drove nothing from the tree stage on (its net holds only the driver in ``4_cts.odb``). The tree
+stage moves registers to a nearer leaf buffer of their own clock and then removes buffers left idle, but
+its search walked only through buffers from the ``clk`` net and never reached the trees under the clock
+gates, where this buffer lies. R47 had left no idle buffer there. Commit ``e65118a`` lets the search go on
+through each gate's ``GCLK`` output, and the top runs again from its tree stage.

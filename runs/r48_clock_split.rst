@@ -139,3 +139,8 @@ stage moves registers to a nearer leaf buffer of their own clock and then remove
 its search walked only through buffers from the ``clk`` net and never reached the trees under the clock
 gates, where this buffer lies. R47 had left no idle buffer there. Commit ``e65118a`` lets the search go on
 through each gate's ``GCLK`` output, and the top runs again from its tree stage.
+
+Started again at ``e65118a``, the tree stage took 991 s and removed 5 idle tree buffers (2 in R47), and
+no buffer or clock gate in its ``4_cts.odb`` drives nothing (probe over every ``BUF*`` and ``ICG*`` cell).
+The rest of the top's flow, its sign-off and the own checks on R48 had not finished when this record was
+written.

@@ -81,10 +81,17 @@ foreach net [$block getNets] {
         continue
     }
     lassign [clock_loads $net 0] points slew
-    if {$slew > $clock_slew_limit_ps} {
-        lappend long_clock_nets [list $net $points $slew]
-        puts [format "hold: clock net %s at %.1f ps on the detailed routes" [$net getName] $slew]
+    if {$slew <= $clock_slew_limit_ps} {
+        continue
     }
+    # A driver that the tree stage placed and fixed, such as the top's trunk buffers, stays as it is: the
+    # split could move it (ODB-0359 on clock_trunk_center in run R48), and its net is balanced by hand.
+    if {[[[$net getFirstOutput] getInst] isFixed]} {
+        puts [format "hold: clock net %s at %.1f ps kept, its driver is fixed" [$net getName] $slew]
+        continue
+    }
+    lappend long_clock_nets [list $net $points $slew]
+    puts [format "hold: clock net %s at %.1f ps on the detailed routes" [$net getName] $slew]
 }
 puts "hold: [llength $long_clock_nets] clock nets over $clock_slew_limit_ps ps on the detailed routes"
 if {$hold_pass == 2} {

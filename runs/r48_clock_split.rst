@@ -142,5 +142,26 @@ through each gate's ``GCLK`` output, and the top runs again from its tree stage.
 
 Started again at ``e65118a``, the tree stage took 991 s and removed 5 idle tree buffers (2 in R47), and
 no buffer or clock gate in its ``4_cts.odb`` drives nothing (probe over every ``BUF*`` and ``ICG*`` cell).
-The rest of the top's flow, its sign-off and the own checks on R48 had not finished when this record was
-written.
+Global route 1,426 s (setup -45.1 ps after repair), detailed route 1,550 s (0 violations), ECO 1,909 s
+(setup -21.0 ps in the flow's two-corner session). The first hold pass then stopped:
+
+::
+
+    hold: 302 endpoints below 8.0 ps on the detailed routes, worst -104.5 ps
+    hold: clock net clock_trunk_center_out at 86.4 ps on the detailed routes
+    hold: clock net clknet_3_5_1_clk_regs at 76.4 ps on the detailed routes
+    [ERROR ODB-0359] Attempt to change the origin of FIRM instance clock_trunk_center
+
+The split found no load near ``clock_trunk_center`` and moved the driver to its first group, which the
+database refuses for a cell that the top's tree stage placed and fixed. Commit ``c7899cc`` keeps nets
+with a fixed driver as they are and reports them. So the top's trunk net ``clock_trunk_center_out`` reads
+86.4 ps in this rebuild on the extracted wiring of the flow's session (the worst over the slow and fast
+corners), over the 80 ps limit; R47's flat figure for the top's clock pins was 72.1 ps at worst, at SS.
+The hold pass's -104.5 ps lies on ``u_axil.s_axil_rdata[15]/SE`` in shift mode, one of the ``clk_ctl``
+endpoints that the flow's two-corner sessions misjudge (``runs/r47_top_release.rst``).
+
+A restart at ``c7899cc`` was stopped at once: the hold script is an input of the slice's hold stage too,
+so make began the slice's hold stage again before the top's. The slice's result should not change, since
+its one clock net over 75 ps has a driver that is not fixed, but its stamp no longer matches, and the next
+make runs the slice's hold stage, its views and then the top from the first stage whose inputs changed. The top's sign-off, the own
+checks and the views on R48 were not run.

@@ -833,8 +833,9 @@ Clock trees as built
   afterwards. The reset branch registers stand beside the slices' ``rst_n`` pins, and in the tree
   builder's tree they spread it over the whole spine and made every top register later.
 - The slice clock pins are joined to a trunk of ``BUFx12f`` SLVT buffers: along the spine's center
-  line to the middle of the die, then out to the four slice columns, and at each column to a buffer
-  beside the north and the south slice pin. Every slice pin sees the same wire and buffers. A slice
+  line to the middle of the die, where the west and the east half each start from a buffer of
+  their own, then out to the four slice columns, and at each column to a buffer beside the north
+  and the south slice pin. Every slice pin sees the same wire and buffers. A slice
   pin is a register clock pin to the global router, which routes a net that reaches one on the
   signal layers, so the column nets drive only these buffers and stay on M6-M7.
 - The trunk wire is 160 nm wide with 72 nm spacing on M6 and M7. The deck forbids an even multiple

@@ -146,11 +146,13 @@ for {set i 0} {$i < $stages} {incr i} {
     set net [add_buffer clock_trunk_$i $trunk_buffer $x $center_y $net]
     lappend trunk_spans [list $net $x [expr {2.0 + ($i + 1) * ($center_x - 2.0) / $stages}]]
 }
-set center_net [add_buffer clock_trunk_center $trunk_buffer $center_x $center_y $net]
 
-# Center to the west and east halves, with a repeater midway on each branch.
+# Center to the west and east halves, each from a driver of its own at the center, with a repeater midway.
+# One center buffer for both halves drove 214 um of M6, and its far ends read 86.4 ps at SS in run R48.
 set half_nets {}
-foreach {side x} [list west $west_x east $east_x] {
+set center_width [ord::dbu_to_microns [[[ord::get_db] findMaster $trunk_buffer] getWidth]]
+foreach {side x offset} [list west $west_x -$center_width east $east_x 0.0] {
+    set center_net [add_buffer clock_center_$side $trunk_buffer [expr {$center_x + $offset}] $center_y $net]
     set middle [add_buffer clock_${side}_repeater $trunk_buffer [expr {($center_x + $x) / 2}] $center_y $center_net]
     lappend half_nets [add_buffer clock_${side} $trunk_buffer $x $center_y $middle]
 }
@@ -262,7 +264,7 @@ create_ndr -name clock_trunk -width [list [join $trunk_layers :] $clock_trunk_wi
     -spacing [list [join $trunk_layers :] $clock_trunk_spacing]
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 foreach net [$block getNets] {
-    if {[regexp {^clock_(trunk|west|east|column)} [$net getName]]} {
+    if {[regexp {^clock_(trunk|center|west|east|column)} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }

@@ -98,7 +98,26 @@ if {$hold_pass == 2} {
     set long_clock_nets {}
 }
 
-set changes [expr {$count || [llength $long_clock_nets]}]
+# DATA SLEWS ON THE DETAILED ROUTES
+# A net that the global routes read under the limit can come out over it on the detailed routes, and a
+# flavor swap in the next stage does not mend a wire. In run R49 net46464 ran 100 um from place46464 to
+# _25349_/A and read 156.4 ps at SS against 150 ps. Such nets are repaired here and routed again.
+proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set slew_pins [slew_violations]
+puts "hold: [llength $slew_pins] pins over their slew limit on the detailed routes"
+
+set changes [expr {$count || [llength $long_clock_nets] || [llength $slew_pins]}]
 if {$changes} {
     # The repair needs global routes to route its buffers incrementally.
     if {![info exists route_global_options]} {
@@ -122,6 +141,9 @@ if {$changes} {
 
     global_route -start_incremental
     read_mode func
+    if {[llength $slew_pins]} {
+        repair_design
+    }
     repair_timing -hold -hold_margin $hold_margin_ps
     read_mode shift
     repair_timing -hold -hold_margin $hold_margin_ps
@@ -189,6 +211,7 @@ if {$changes} {
     extract_routed $results/$stage_output.spef
     lassign [hold_endpoints 0.0] count worst
     puts "hold: $count endpoints below 0 ps after the repair"
+    puts "hold: [llength [slew_violations]] pins over their slew limit after the repair"
 } else {
     file copy -force $results/[file rootname $stage_input].spef $results/$stage_output.spef
 }

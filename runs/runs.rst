@@ -498,3 +498,13 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 router violations; sign-off DRC, LVS and routing pass; SIGNOFF PASS
      - 52.6% of the slice's rows
      - ``r48_clock_split.rst``
+   * - R49
+     - both
+     - slice hold stage again at ``c7899cc`` (byte-identical result); top from its tree stage at ``546eb6b`` (a center driver per trunk half) to GDS, sign-off, flat timing
+     - +1.9 on the window ready inputs (one-corner session); flat -33.6
+     - flat -28,464.9
+     - flat +4.7 at FF
+     - 0
+     - 0 router violations; sign-off fails electrical (one data slew, 156.4 ps) and routing (one M6 spacing miss beside the trunk)
+     - 69.3% of the top's core with the slices
+     - ``r49_top_center_drivers.rst``

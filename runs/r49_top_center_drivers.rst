@@ -98,7 +98,7 @@ Sign-off
             and clock_center_east_out at 458.932 168.560 um
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-Every other check that had finished when this record was written passes (lock, design, size, structure,
+The DRC check had not finished when this record was written. Every other check passes (lock, design, size, structure,
 bench, crossings, equiv, placement, coverage, rtl, parasitics, slack with 30 of 30 items, corners, power,
 gatesim, exceptions, clocks, constrained, sdc, grid, macros, mutants, lvs and ir).
 
@@ -115,7 +115,10 @@ global routes had passed it.
 
 Fix: the hold stage now also repairs data nets over their slew limit on the extracted wiring, before its
 hold repair, and routes the changed nets again with the hold buffers (commit ``cdebfa7``). A trial
-of the first pass on R49's ECO database in a folder of its own found this one pin; its result is below.
+of the first pass on R49's ECO database, in a folder of its own with 6 router threads, found this one pin,
+and ``repair_design`` buffered its net (``Inserted 1 buffers in 1 nets``) ahead of 126 hold buffers; its
+detailed route of 254 changed nets had not finished when this record was written (214 violations after
+the first iteration), so the trial's slews after the repair are not measured.
 
 Flat timing
 -----------
@@ -186,3 +189,7 @@ Not run on R49
 
 ``make own-checks``, the top's scan simulation and the top's views were started after the sign-off, and
 their results are not in this record. The top's trunk layer share on R49 is not measured.
+
+Commit ``cdebfa7`` changes the hold script, an input of both levels' hold stages, so the next make runs the
+slice's hold stage again (the slice has no slew miss, so its repair should not run) and the top from its
+hold stage.

@@ -98,9 +98,9 @@ Sign-off
             and clock_center_east_out at 458.932 168.560 um
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-The DRC check had not finished when this record was written. Every other check passes (lock, design, size, structure,
-bench, crossings, equiv, placement, coverage, rtl, parasitics, slack with 30 of 30 items, corners, power,
-gatesim, exceptions, clocks, constrained, sdc, grid, macros, mutants, lvs and ir).
+The run ends ``SIGNOFF FAIL sgw_top (not signed off): 28 passed; failed: routing, electrical``. Setup reads
++1.9 ps at SS and hold +7.7 ps at FF, static drop 1.22%, and DRC passes on the 609 of 3,045 windows that
+the command drew (7,362 s).
 
 The routing miss is a gap of 32 nm over 1.8 um of M6 between the trunk's wide wire east of the center and
 a copy that the hold stage's split placed beside it. The hold stage's detailed route had reported 0

@@ -182,6 +182,12 @@ set balance_step_ps 28.0
 # the slice pins 15 ps early. The balance aims the slices that much ahead of the top's registers, and the
 # ECO stage reports the balance on the extracted wiring (eco_balance.txt).
 set balance_route_offset_ps 43.0
+# The ECO stage trims the routed balance by flavor swaps on the clock's delay cells (clock_balance.tcl). On
+# run R54's final database win3_ready missed setup by 7.9 ps and the status outputs of slice 3 had 9.1 ps to
+# spare, and swapping both delay cells ahead of the register tree to SLVT moved the top's registers 10.4 ps
+# earlier, which left 3.1 and 0.5 ps.
+set window_ready_slack_ps 4.0
+set delay_trim_tolerance_ps 2.5
 # The column buffers' clearance from the spine's M7 straps.
 set trunk_strap_clearance 1.0
 set lockup_buffer BUFx2_ASAP7_75t_SL

@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] report.tcl]
 
 # ROUTED PARASITICS
 # The hold stage's SPEF is read, since a new extraction would drop the router's patches from the database.
-read_spef $results/6_hold.spef
+read_routed_spef $results/6_hold.spef
 report_stage vt_before
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 

@@ -37,6 +37,15 @@ if {[info exists stage_input]} {
 # The technology LEF gives the cuts no resistance, so they take the platform's via figures first, which
 # setRC.tcl gives in kilohms. The kit has one set of extraction rules for every corner. The extraction
 # annotates one corner only, so the SPEF is written and read back to annotate all of them.
+# A SPEF read once, without a corner, leaves the fast corner's wiring unannotated in a session that loads
+# both corners: run R55's flow read 148.1 ps of slew at place46351/A at FF, where sign-off and a session
+# with the SPEF read for each corner read 152.6 ps. So every corner reads it.
+proc read_routed_spef {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
 proc extract_routed {spef} {
     global platform extraction_rules
     foreach line [split [exec cat $platform/setRC.tcl] \n] {
@@ -47,7 +56,7 @@ proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
-    read_spef $spef
+    read_routed_spef $spef
 }
 
 # CONSTRAINTS
@@ -71,7 +80,7 @@ if {[info exists stage_input] && [info exists ::clock_tree_built] && $::clock_tr
     }
     set spef $results/[file rootname $stage_input].spef
     if {$routed && [file exists $spef]} {
-        read_spef $spef
+        read_routed_spef $spef
     } elseif {$routed} {
         extract_routed $results/[file rootname $stage_input]_constraints.spef
     } else {

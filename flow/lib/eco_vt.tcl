@@ -110,9 +110,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # SETUP
 # Every cell of each failing path's data part takes one step to a faster flavor, and the paths are timed
-# again.
+# again. A level can ask for a margin (vt_setup_margin_ps in its setup).
+if {![info exists vt_setup_margin_ps]} {
+    set vt_setup_margin_ps 0
+}
 for {set pass 0} {$pass < 6} {incr pass} {
-    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $vt_setup_margin_ps]
     if {![llength $ends]} {
         break
     }
@@ -128,7 +132,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     dict for {name instance} $cells {
         incr changed [swap_faster $instance]
     }
-    puts "setup pass $pass: [llength $ends] failing endpoints, $changed swapped"
+    puts "setup pass $pass: [llength $ends] endpoints below $vt_setup_margin_ps ps, $changed swapped"
     if {!$changed} {
         break
     }

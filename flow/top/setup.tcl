@@ -221,6 +221,9 @@ set repair_setup_options {-skip_last_gasp -max_passes 5 -max_iterations 3000 -sk
 # 361 of them out in a trial and left a 1.9 ns unbuffered wire into slice 3 (WNS -141 ps before the repair,
 # -1,793 ps after it).
 set route_repair_setup_options {-skip_last_gasp -max_passes 10 -skip_buffer_removal}
+# The flavor-swap stage leaves setup margin for flat timing, which in run R55 read the paths from slices 3
+# and 7 into the event counters 1.6 ps worse than the slice's timing views did (-0.6 against +1.0 ps).
+set vt_setup_margin_ps 5
 
 # ROUTING
 set signal_layers M2-M7

@@ -137,6 +137,35 @@ if {$changes} {
     if {[llength $slew_pins]} {
         repair_design
     }
+
+    # The repair times the global routes, which can read a net under the limit that the detailed routes
+    # put over it: in run R56 net46355 read 155.9 ps at FF at place46351/A extracted and 136.6 ps on the
+    # global routes, and the repair passed over it. The nets of the pins over the limit on the detailed
+    # routes are therefore repaired once more with the route margin, alone, while every other signal net is
+    # held as dont_touch.
+    if {[llength $slew_pins]} {
+        set open_nets {}
+        foreach name $slew_pins {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {[llength $net] == 1} {
+                dict set open_nets [[sta::sta_to_db_net $net] getName] 1
+            }
+        }
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+                    || [dict exists $open_nets [$net getName]]} {
+                continue
+            }
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+        puts "hold: slew repair with the route margin on [dict size $open_nets] nets"
+        repair_design -slew_margin $route_slew_margin
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
+    }
     repair_timing -hold -hold_margin $hold_margin_ps
     read_mode shift
     repair_timing -hold -hold_margin $hold_margin_ps

@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 # The first pass repairs hold on the detailed routes and splits clock nets that the detailed route drew
 # too long (see LONG CLOCK NETS). A split moves the clock arrival at the registers below the net, and a
 # repair cannot follow a split in the same session (EST-0104, inconsistent parasitics state), so a second
-# pass, a session of its own on the first pass's extracted wiring, repairs hold again. Where the first
-# pass split no net, the second copies its result.
+# pass, a session of its own on the first pass's extracted wiring, repairs hold again. The first pass's
+# full reroute can also draw a net over the slew limit that its repair never saw (net46355 in run R57,
+# 155.9 ps at FF), so the second pass repairs slew as well. Where the first pass split no net and left no
+# pin over its slew limit, the second copies its result.
 set hold_pass [expr {[info exists ::env(FLOW_HOLD_PASS)] ? $::env(FLOW_HOLD_PASS) : 1}]
 if {$hold_pass == 1} {
     set stage_input 6_eco.odb
@@ -28,11 +30,17 @@ if {$hold_pass == 2 && ![file exists $split_list]} {
     error "hold: no list of split clock nets from the first pass ($split_list)"
 }
 if {$hold_pass == 2 && [string trim [exec cat $split_list]] eq ""} {
-    puts "hold: the first pass split no clock net, so its result stands"
-    file copy -force $results/6_split.odb $results/6_hold.odb
-    file copy -force $results/6_split.spef $results/6_hold.spef
-    report_stage hold
-    exit
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    if {![string match *VIOLATED* $slew_report]} {
+        puts "hold: the first pass split no clock net and left no slew over the limit, so its result stands"
+        file copy -force $results/6_split.odb $results/6_hold.odb
+        file copy -force $results/6_split.spef $results/6_hold.spef
+        report_stage hold
+        exit
+    }
+    puts "hold: the first pass left pins over their slew limit"
 }
 report_stage [expr {$hold_pass == 1 ? "hold_before" : "split_hold_before"}]
 
@@ -138,12 +146,19 @@ if {$changes} {
         repair_design
     }
 
-    # The repair times the global routes, which can read a net under the limit that the detailed routes
-    # put over it: in run R56 net46355 read 155.9 ps at FF at place46351/A extracted and 136.6 ps on the
-    # global routes, and the repair passed over it. The nets of the pins over the limit on the detailed
-    # routes are therefore repaired once more with the route margin, alone, while every other signal net is
-    # held as dont_touch.
-    if {[llength $slew_pins]} {
+    repair_timing -hold -hold_margin $hold_margin_ps
+    read_mode shift
+    repair_timing -hold -hold_margin $hold_margin_ps
+    read_mode func
+
+    # The repairs above time the global routes through wire load models, which read a net under the limit
+    # that the detailed routes put over it. The second pass repairs the nets of the pins over the limit on
+    # the first pass's detailed routes once more, on the global routes' parasitics, with the route margin
+    # and alone, while every other signal net is held as dont_touch. In run R57 net46355 read 155.9 ps at
+    # FF at place46351/A on those routes and 136.6 ps on the global routes, and that repair put one buffer
+    # on it (75.6 ps).
+    if {$hold_pass == 2 && [llength $slew_pins]} {
+        estimate_parasitics -global_routing
         set open_nets {}
         foreach name $slew_pins {
             set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
@@ -166,10 +181,6 @@ if {$changes} {
             $net setDoNotTouch 0
         }
     }
-    repair_timing -hold -hold_margin $hold_margin_ps
-    read_mode shift
-    repair_timing -hold -hold_margin $hold_margin_ps
-    read_mode func
 
     set split_drivers {}
     set split_nets {}

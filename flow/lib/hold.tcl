@@ -158,7 +158,10 @@ if {$changes} {
     # FF at place46351/A on those routes and 136.6 ps on the global routes, and that repair put one buffer
     # on it (75.6 ps).
     if {$hold_pass == 2 && [llength $slew_pins]} {
+        # The estimate needs the incremental session closed (EST-0005).
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
+        global_route -start_incremental
         set open_nets {}
         foreach name $slew_pins {
             set net [get_nets -quiet -of_objects [get_pins -quiet $name]]

@@ -8,11 +8,10 @@ windows of its eight slices from its two long edges, where the stencil arithmeti
 Every port, register and transfer rule is given in *Ventoux-SGW ports and registers*, and the design in
 *Ventoux-SGW specification*.
 
-These notes describe release 1.0. Its slice is run R46 and its top run R47, built on R46's views, both in
-one clean build with the flow of the release commit. Every figure below comes from these two runs unless
-it names another. Both levels pass the sign-off command (SIGNOFF PASS). The block is not signed off, since three of our own checks miss (see *Open items*): one clock net inside
-the slice exceeds the 80 ps clock transition, and part of the clock trunk wire at both levels lies below
-its assigned layers.
+These notes describe release 1.1, on the present RTL. Its slice is run R50, built from an empty folder, and
+its top run R58, built on R50's views from the ECO stage on R50's routed top. Every figure below comes from
+these two runs unless it names another. Both levels pass the sign-off command (SIGNOFF PASS). The block is
+not signed off, since four of our own checks miss (see *Open items*).
 
 Hand-off views
 ==============
@@ -51,10 +50,9 @@ Timing views
   without port drivers. ``write_timing_model`` gives the pins and arcs, but it sets the SDC's derates
   aside while it times the block. ``flow/lib/views.tcl`` therefore times every arc again with the
   derates and writes those figures. It also times each arc without them and stops if any differs from
-  the tool's own figure by more than 0.5 ps. In the release the largest differences are 0.395 ps (slow),
-  0.398 ps (typical) and 0.397 ps (fast) at the top, and 0.259, 0.258 and 0.261 ps in the slice. The
-  slice's views were written by the make of the top, which passes no run name, so their headers read
-  "Run unrecorded"; they are R46's.
+  the tool's own figure by more than 0.5 ps. In the release the largest differences are 0.092 ps (slow),
+  0.091 ps (typical) and 0.092 ps (fast) at the top, and 0.187, 0.186 and 0.188 ps in the slice. The
+  headers read "Run R50, commit 9e4c31b" in the slice's views and "Run R58, commit fae010a" in the top's.
 - Every arc carries the long-life derates. Do not apply a cell derate to ``sgw_top`` again at the
   accelerator top: give it ``set_timing_derate -cell_delay 1.0``, early and late, as our top does for
   ``sgw_slice``.
@@ -86,7 +84,7 @@ flat figure compared is the worst slack over paths through a slice pin or from a
 A worst slack more than 10 ps better with the views than flat fails. Setup at FF is printed and not
 compared, since the fast view gives the early clock-to-output arrival for hold.
 
-We ran the check on the hand-off views of the release (``make views-load`` on R47's views with R46's
+We ran the check on the hand-off views of the release (``make views-load`` on R58's views with R50's
 slice). Every pin and connection resolved: 940 netlist pins on each of the eight slices, all of them in
 the abstract and in each timing view, no cell without a view and no connection dropped. The slack compared
 as follows, and every compared row passes.
@@ -95,36 +93,36 @@ as follows, and every compared row passes.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Worst slack in R47 (ps)
+   * - Worst slack in R58 (ps)
      - SS
      - TT
      - FF
    * - setup, with the views
-     - 13.4
-     - 156.2
-     - 225.2 (not compared)
+     - 3.3
+     - 124.1
+     - 213.9 (not compared)
    * - setup, flat, outside the slices
-     - 11.4
-     - 156.2
-     - 213.8
+     - 3.5
+     - 123.3
+     - 185.4
    * - hold, with the views
-     - 17.6
-     - 12.1
-     - 6.5
+     - 24.2
+     - 13.8
+     - 2.7
    * - hold, flat, outside the slices
-     - 17.6
-     - 12.1
-     - 6.5
+     - 24.2
+     - 13.8
+     - 2.7
 
-Inside the slices the flat sessions read setup 4.6 ps at SS and hold 4.0 ps at FF, which the slice's own
-sign-off covers. At FF the views read setup 11.4 ps better than flat on the path from a slice register
-through the slice's scan output to a lockup latch, as the early clock-to-output arcs of the fast view make
-it. Before the comparison was limited to paths outside the slices, the same views failed this row, and at
-SS the flat figure was a path inside slice 4.
+Inside the slices the flat sessions read hold 19.6 ps at SS, 7.9 ps at TT and 0.7 ps at FF, which the
+slice's own sign-off covers. At FF the flat setup of 185.4 ps is on the path from a slice register through
+the slice's scan output to a lockup latch, which the views read at least 28.5 ps better, as the early
+clock-to-output arcs of the fast view make it. Before the comparison was limited to paths outside the slices, the views of release 1.0
+failed this row.
 
-With the fast view of R46 in place of the slow one (a folder of links to R47's views), the check fails
-at SS: setup reads 22.6 ps with the views against 11.4 ps flat. Hold then reads -56.0 ps with the views
-against 17.6 ps flat and passes, since the check fails a view only where it reads better than flat.
+With the fast view of R46 in place of the slow one (a folder of links to R47's views of release 1.0), the
+check failed at SS: setup read 22.6 ps with the views against 11.4 ps flat. Hold then read -56.0 ps with the views
+against 17.6 ps flat and passed, since the check fails a view only where it reads better than flat.
 
 On the older views of run R15 an abstract without its ``fill_valid`` pin failed three rows: 939 of 940
 netlist pins in the abstract, one pin where abstract and view disagree, and eight connections dropped.
@@ -140,7 +138,7 @@ must place its matching pins opposite ours. The 6 um margins on the long edges h
 buffers.
 
 The table below is generated by ``scripts/pin_map.py`` (``make pin-map``) from the routed top. Written
-from run R47, it is the same as from run R15 (72 rows, 3,341 pins). Positions are pin centers from the
+from run R58, it is the same as from run R15 (72 rows, 3,341 pins). Positions are pin centers from the
 die's lower left corner.
 
 .. include:: pin_map.rst
@@ -160,30 +158,30 @@ clusters are built to the same 595 ps so that the window port budgets hold.
      - Measured
      - Source
    * - ``clk`` at the eight slice clock pins
-     - 336.7 to 341.8 ps
-     - ``make views-load``, R47
+     - 310.6 to 323.2 ps
+     - ``make views-load``, R58
    * - ``clk`` at the window port registers (728 per slice)
-     - 502.9 to 529.8 ps, skew 26.9 ps
-     - ``make views-load``, R47, summed with the slice's own arrival
+     - 490.1 to 523.7 ps, skew 33.6 ps
+     - ``make views-load``, R58, summed with the slice's own arrival
    * - ``clk`` at every register and SRAM pin, flat
-     - 467.4 to 560.7 ps, skew 93.3 ps
-     - ``make own-checks``, R47
+     - 468.8 to 554.1 ps, skew 85.3 ps
+     - ``make own-checks``, R58
    * - ``clk_ctl`` at its registers, flat
-     - 502.1 to 505.9 ps, skew 3.8 ps
-     - ``make own-checks``, R47
+     - 493.2 to 499.2 ps, skew 6.1 ps
+     - ``make own-checks``, R58
 
 The window port registers are those that launch ``win{s}_data``, ``win{s}_tag``, ``win{s}_last`` and
 ``win{s}_valid`` and capture ``win{s}_ready``. Their figure adds the top's arrival at each slice pin to
 the slice's own arrival from its pin, so it leaves out the effect of the transition at the slice pins
 on the slices' first clock buffers. The flat insertion delays and skews meet their limits on both clocks.
-The latest sink is an SRAM clock pin inside slice 1, and the earliest a top register.
+The latest sink is a lockup latch of the top (``scan_lockup_15_2``), and the earliest a top register.
 
 ``clk_ctl`` is made inside the block by ``sgw_clk_div`` and never reaches a pin. Its rising edges fall on
 every second ``clk`` rising edge, and ``ctl_phase`` is high in the ``clk`` cycle that ends on one, so a
 master on ``clk`` launches and captures AXI4-Lite on those edges. The divider restarts in either phase
 after a control reset, so the master aligns to ``ctl_phase`` again after each one. Our ``clk_ctl``
 registers are clocked within the spread of the ``clk`` registers (see the table). A master at 595 ps is up
-to 92.9 ps later than them, which counts against the setup of its outputs at our inputs and against its
+to 101.8 ps later than them, which counts against the setup of its outputs at our inputs and against its
 hold on our outputs.
 
 Port timing
@@ -192,7 +190,7 @@ Port timing
 Each budget is the delay outside the block, counted from the clock of the register at the far end, which
 we assume is at the mean insertion delay of our own registers of that clock. The hold budget is 0 ps on
 every port. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and a 5 fF load. Slack is from
-the load-back sessions of ``make views-load`` on the views of run R47 in the functional mode, which time
+the load-back sessions of ``make views-load`` on the views of run R58 in the functional mode, which time
 the top with the slice's timing views as sign-off does. For each group it is the worst over the endpoints
 whose worst path starts or ends at a port of that group.
 
@@ -209,61 +207,64 @@ whose worst path starts or ends at a port of that group.
    * - ``tgt_data``, ``tgt_valid``
      - 33
      - 500
-     - 22.6
-     - 73.3
-     - 30.2
+     - 4.5
+     - 64.3
+     - 10.9
    * - ``tgt_ready``
      - 1
      - 500
-     - 45.1
-     - 98.8
-     - 39.7
+     - 106.4
+     - 154.4
+     - 81.5
    * - ``fill_tdata``, ``fill_tlast``, ``fill_tvalid``
      - 258
      - 500
-     - 39.5
-     - 51.3
-     - 19.7
+     - 40.0
+     - 64.1
+     - 12.0
    * - ``fill_tready``
      - 1
      - 500
-     - 77.1
-     - 121.8
-     - 50.4
+     - 175.3
+     - 135.4
+     - 69.6
    * - ``win{s}_data``, ``_tag``, ``_last``, ``_valid``
      - 2,896
      - 400
-     - 229.2
-     - 200.6
-     - 89.3
+     - 184.8
+     - 188.1
+     - 99.8
    * - ``win{s}_ready``
      - 8
      - 400
-     - 20.8
-     - 79.0
-     - 14.7
+     - 3.3
+     - 120.6
+     - 7.6
    * - AXI4-Lite inputs
      - 65
      - 1,000
-     - 691.2
-     - 47.0
-     - 12.2
+     - 694.9
+     - 32.5
+     - 8.6
    * - AXI4-Lite outputs
      - 37
      - 1,000
-     - 485.0
-     - 108.4
-     - 52.2
+     - 634.4
+     - 96.8
+     - 44.7
    * - ``ctl_phase``
      - 1
      - 500
-     - 284.2
-     - 138.0
-     - 57.5
+     - 300.3
+     - 130.9
+     - 67.9
 
 The worst ``win{s}_ready`` setup slack is at ``win3_ready``, and the worst hold slack at FF is at
-``win1_ready``. Each window ready input passes an SLVT hold buffer of the ECO stage on its way to the
-slice pin.
+``win1_ready``. The window ready inputs and the targets have the least setup margin of any port. A ready
+input passes only a port buffer on its way to the slice pin, and what the 400 ps budget leaves of the cycle
+goes to the slice's own path from ``win_ready`` into its window skid registers. The top's ECO stage trims
+the clock of the top's registers so that the slices' registers stand behind them (5.9 ps on average in
+R58's ECO stage).
 
 The scan ports are timed in the shift mode (see *Test*), and the resets have only a bound on the wire
 to their synchronizers.
@@ -290,17 +291,17 @@ the specification: 3.0 mW per bank, 2.0 mW per table and 1.5 mW per halo buffer,
      - VSS
      - Run
    * - slice (0.6% share)
-     - 0.46%
-     - 0.44%
-     - R46, sign-off
+     - 0.39%
+     - 0.40%
+     - R50, sign-off
    * - top (1.4% share)
+     - 1.23%
      - 1.22%
-     - 1.22%
-     - R47, sign-off
+     - R58, sign-off
    * - sum (2%)
-     - 1.68%
-     - 1.66%
-     - R47 and R46, ``scripts/checks/ir_drop.py``
+     - 1.61%
+     - 1.63%
+     - R58 and R50, ``scripts/checks/ir_drop.py``
 
 Test
 ====
@@ -308,10 +309,10 @@ Test
 The block has sixteen scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted with ``scan_mode``
 and ``scan_en`` high and ``clk`` at 100 MHz. Each ``scan_out`` pin is gated by ``scan_mode`` and reads 0 in
 function. Chain k runs through about 350 of the top's flops and then
-chain k mod 8 of the four slices of one row, west to east. In run R47 the chains hold 3,522 to 3,537 flops
+chain k mod 8 of the four slices of one row, west to east. In run R58 the chains hold 3,521 to 3,531 flops
 each, with four lockup latches (``DLLx1``) per chain, one where it enters each slice, and the shift
 simulation of the routed netlists passes on all sixteen (and on the slice's eight chains of 795 to 797
-flops in R46). Every flop is an ``SDFH`` with an inverted output,
+flops in R50). Every flop is an ``SDFH`` with an inverted output,
 so each flop inverts the shifted data.
 
 The shift-mode SDC assumes a tester that drives ``scan_in`` and ``scan_en`` at any time from the ``clk``
@@ -375,46 +376,46 @@ Trunk layers and transitions
 
    * - Figure
      - Required
-     - Slice (R46)
-     - Top or flat (R47)
+     - Slice (R50)
+     - Top or flat (R58)
    * - clock trunk wire on its layers
      - all of it
-     - 93.45% on M5-M6
+     - 94.29% on M5-M6
      - 95.96% on M6-M7
    * - data transition, SS
      - 150 ps
-     - 141.6 ps
-     - 141.6 ps flat
+     - met (sign-off)
+     - 147.7 ps flat
    * - clock transition at register clock pins, TT
      - 80 ps
-     - 47.0 ps (sign-off)
+     - 39.7 ps (sign-off)
      - n/a
    * - clock transition at every pin of a clock net, every corner and mode
      - 80 ps
-     - 104.1 ps at SS
-     - 104.1 ps flat at SS, 105.0 ps at FF, a miss
+     - met (sign-off)
+     - 79.9 ps flat at SS, 80.3 ps at FF, a miss
 
-The slice figures come from R46's sign-off and from ``make own-checks``, the top and flat figures from
-``make own-checks`` on R47. The clock transition miss lies inside the slice, at the far end of the trunk
-net ``clknet_4_12__leaf_clk_regs`` (at ``clkbuf_leaf_90_clk_regs_copy_2/A``), which carries two driver
-copies that the ECO stage split off a long leaf net, and it reads the same in every slice instance. Most of
-the trunk wire off its layers joins two nearby pins of a net on M2-M4 (152.4 of 200.0 um in the slice,
-397.2 of 404.8 um at the top).
+The slice figures come from R50's sign-off and from ``make own-checks``, the top and flat figures from
+``make own-checks`` on R58. The clock transition miss lies inside slice 0, at the input of
+``clkbuf_leaf_88_clk_regs``, which the slice alone reads under 80 ps. Most of the trunk wire off its layers
+joins two nearby pins of a net on M2-M4 (R46: 152.4 of 200.0 um in the slice, R47: 397.2 of 404.8 um at
+the top).
 
 Open items
 ==========
 
-Each miss stands in ``signoff/pending`` with its figure and cause. The figures below come from the block
-of release 1.0, built on the RTL before the fill count and dispatcher changes. The block is being built
-again on the present RTL, and the top of that build has not been signed off. Those that reach the
-integrator are:
+Each miss stands in ``signoff/pending`` with its figure and cause. Those that reach the integrator are:
 
-- a clock transition of 104.1 ps at SS (105.0 ps at FF) against 80 ps, at the far end of one trunk net in
-  every slice. Its sinks are two leaf clock buffers and the halo buffers' clock buffers, and the slice's
-  hold and the flat hold pass with it,
-- clock trunk wire on its layers, 93.45% on M5-M6 in the slice and 95.96% on M6-M7 at the top, against
+- a flat clock transition of 80.3 ps at FF (79.9 ps at SS) against 80 ps, at one leaf buffer input inside
+  slice 0. The slice's hold and the flat hold pass with it,
+- clock trunk wire on its layers, 94.29% on M5-M6 in the slice and 95.96% on M6-M7 at the top, against
   all of it,
-- the slice's own insertion delay of 249.9 ps, over its 230 ps share. The block's flat insertion of
-  560.7 ps meets the 595 ps target.
+- flat setup of -3.7 ps at SS on the window ready inputs of slices 3 and 7 and -2.8 ps on ``tgt_data[9]``,
+  where the flat session counts the port delays from the mean arrival of every register, the slices'
+  included. With the hand-off SDC, which counts them from the top's registers as sign-off does, the same
+  netlists read +3.5 ps. An integrator who times the block flat with the functional SDC of the flow will
+  see the first figure,
+- the slice's own insertion delay of 246.0 ps, over its 230 ps share. The block's flat insertion of
+  554.1 ps meets the 595 ps target.
 
-The top's DRC was run by the sign-off command on DRC_WINDOWS.
+The sign-off command ran the DRC deck on 609 of the top's 3,045 windows and on 55 of the slice's 273.

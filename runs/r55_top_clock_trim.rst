@@ -1,5 +1,5 @@
-R55 and R56: the routed clock trim, and the fast corner's parasitics
-===================================================================
+R55 to R58: the routed clock trim, the fast corner's parasitics, and the release top
+====================================================================================
 
 R54's sign-off left one miss at the top, setup on the window ready inputs into the slices (-7.9 ps at
 ``win3_ready``, -7.7, -6.1 and -6.0 ps at ``win7``, ``win6`` and ``win2``). Their 400 ps input delay counts
@@ -162,3 +162,132 @@ has a pin over its slew limit, and there, after its hold repairs, estimates the 
 and repairs those pins' nets with the route margin. R58 is that second pass on R57's first pass, run by
 hand with make's command for it (make runs both passes as one rule), and then make from the flavor-swap
 stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R58 stage
+     - time (s)
+     - result
+   * - hold, second pass
+     - 1,454
+     - 4 pins over their slew limit on the first pass's wiring (``net46355``); 132 endpoints below 8 ps
+       (worst -114.1 ps, on ``clk_ctl`` registers in shift mode, see ``r47_top_release.rst``); the plain
+       ``repair_design`` put a ``BUFx12f`` repeater (``wire70057``) on ``net46355``, 22 hold buffers,
+       and the repair with the route margin found nothing more on that net; 51,895 nets routed again; no
+       pin over its slew limit after it
+   * - flavor swaps, final, GDS
+     - 107, 87, 14
+     - 39 swaps for 6 endpoints below 5 ps; setup **+4.4 ps** (``win3_ready``), TNS 0; SLVT 11.9% of the
+       top's cells
+
+Sign-off
+--------
+
+``signoff run signoff/sgw_top.toml -j 8 --record`` on R58 at commit ``fae010a`` (``build/signoff/full_top``,
+2,871 s), after the top's pending rows for setup and for R47's record figures had been removed:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 289 s
+    PASS  slack        30 of 30 items passed, 290 s
+    PASS  clocks       16 of 16 items passed, 611 s
+    PASS  lvs          7 of 7 items passed, 717 s
+    PASS  ir           2 of 2 items passed, 961 s
+    PASS  mutants      3 of 3 items passed, 1108 s
+    PASS  routing      6 of 6 items passed, 1371 s
+    PASS  drc          3 of 3 items passed, 2871 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R54
+     - R58
+   * - setup at SS
+     - -7.9 ps (``win3_ready``)
+     - +3.3 ps (``win3_ready``)
+   * - hold at FF
+     - +8.19 ps
+     - +7.2 ps
+   * - port skew at SS, ``clk``
+     - 39.9 ps
+     - 43.3 ps (``slice_rst_n[0]``)
+   * - slew, every corner and mode
+     - met
+     - met
+   * - static drop, VDD / VSS
+     - 1.23% / 1.22%
+     - 1.23% / 1.22%
+   * - cell area of the top's cells
+     - 6,392.4 um2
+     - 6,395.7 um2
+
+The port skew grew by 3.4 ps, since the edge chains moved 8.0 to 8.4 ps earlier against the top registers'
+10.3 ps. The slice's sign-off on R50 was run again in the same build (``signoff run
+signoff/sgw_slice.toml -j 6``): SIGNOFF PASS, 29 checks, with its record compared and passed.
+``make scan-top``, ``make scan-slice`` and ``make xcheck`` pass, and ``make views VIEWS_RUN=R58`` and
+``make views-load`` on the views pass (flat setup +3.5 ps at SS).
+
+Own checks
+----------
+
+``make own-checks`` on R58 with the slice of R50 (1,783 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R51
+     - R58
+     - result
+   * - flat setup, functional, SS
+     - -18.7 ps (spine path); -8.2 ps on ``win3_ready``
+     - -3.7 ps on ``win3_ready`` (TNS -38.0 ps), -2.8 ps on ``tgt_data[9]``
+     - fail
+   * - flat setup and hold, every other mode and corner
+     - hold +0.7 ps at FF
+     - hold +0.7 ps at FF
+     - pass
+   * - flat insertion and skew, ``clk`` / ``clk_ctl``
+     - 577.1 / 519.9 ps, skew 87.8 / 5.9 ps
+     - 554.1 / 499.2 ps, skew 85.3 / 6.1 ps
+     - pass
+   * - flat data transition
+     - 182.0 ps at SS
+     - 147.7 ps at SS
+     - pass
+   * - flat clock transition
+     - 80.3 ps at FF (slice 4)
+     - 80.3 ps at FF (``u_slice0/clkbuf_leaf_88_clk_regs/A``)
+     - fail
+   * - clock trunk on its layers, slice / top
+     - 94.29% / 95.11%
+     - 94.29% / 95.96%
+     - fail
+   * - SLVT share, utilization, channels, summed IR drop
+     - 2.97%, 52.71%, 10.37 um, 1.61% / 1.63%
+     - 2.98%, 52.71%, 10.37 um, 1.61% / 1.63%
+     - pass
+
+The flat setup miss and the pass of ``make views-load`` read the same netlists and parasitics with two
+SDCs. The flow's functional SDC takes each port delay's reference from the mean arrival of the registers
+that the session sees: flat, that is every register of the block, 51,000 of them inside the slices
+(``u_slice7/u_window.planes_last_seen/CLK`` at 510.0 ps). Sign-off and the hand-off SDC, written from the
+top with the slices as blocks, name a top register at about 502 ps. The trim moved the top's registers
+10.3 ps ahead of the slices', so the two references part by about 7 ps. Either way the east slices 3 and 7
+are the short ones, since their clock pins arrive about 10 ps before the west ones (310.6 to 312.8 ps
+against 320.0 to 323.2 ps at SS). Neither figure is met by both readings yet.
+
+What follows
+------------
+
+- The east slices' clock pins come about 10 ps early against the west ones. Balancing them at the tree
+  stage would leave the window ready inputs margin in both readings, and needs the top from the tree stage.
+- The slice has not been built with the flow changes of this record (SPEF for each corner, the hold
+  stage's second pass).
+- The hold stage's repairs on its rebuilt global routes time the nets through wire load models
+  (EST-0027). Estimating the global routes' parasitics ahead of the first repairs would change every hold
+  repair of the stage and has not been tried.

@@ -558,3 +558,43 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 router violations; sign-off passes slews, port skew, DRC, LVS, routing; open: setup on the window ready inputs, record
      - 6,392.4 um2 of the top's cells (sign-off)
      - ``r52_top_scan_out_buffers.rst``
+   * - R55
+     - top
+     - make from the ECO stage on R50's routed top with the routed clock trim (``94bafc1``) to GDS; sign-off (stopped after LVS), views, load-back
+     - +0.8 (sign-off; flow +1.0); flat -0.6
+     - 0 (sign-off); flat -0.9
+     - +4.7 at FF (sign-off)
+     - 0
+     - 0 router violations; sign-off passes slack and clocks, fails electrical (3 pins of one net at FF, up to 152.6 ps)
+     - SLVT 11.8% of the top's cells (flow)
+     - ``r55_top_clock_trim.rst``
+   * - R56
+     - top
+     - R55 with the SPEF read for each corner (``c29d869``), from the ECO stage to GDS, flow only
+     - +4.8 (flow)
+     - 0 (flow)
+     - n/a
+     - 0
+     - 0 router violations; 4 pins of ``net46355`` over the slew limit at FF (155.9 ps) in the flow
+     - SLVT 11.9% of the top's cells (flow)
+     - ``r55_top_clock_trim.rst``
+   * - R57
+     - top
+     - R56's hold stage again with ``278a2f4``; wrote R56's database, so no later stage ran
+     - as R56
+     - as R56
+     - n/a
+     - 0
+     - as R56
+     - as R56
+     - ``r55_top_clock_trim.rst``
+   * - R58
+     - top
+     - R56's ECO stage and first hold pass, the second hold pass of ``76227e8`` by hand, make from the flavor-swap stage to GDS; sign-off, views, load-back, scan, own checks
+     - +3.3 (sign-off; flow +4.4); flat -3.7 (own checks), +3.5 with the hand-off SDC
+     - 0 (sign-off); flat -38.0
+     - +7.2 at FF (sign-off); flat +0.7
+     - 0
+     - 0 router violations; **SIGNOFF PASS** (29 checks); own checks miss flat setup, flat clock transition (80.3 ps), trunk layers
+     - 6,395.7 um2 of the top's cells (sign-off)
+     - ``r55_top_clock_trim.rst``

@@ -115,20 +115,8 @@ proc repair_slews {args} {
             }
         }
     }
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
-                || [dict exists $open_nets [$net getName]]} {
-            continue
-        }
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-    puts "eco: slew repair open to [dict size $open_nets] nets, [llength $held] signal nets held"
-    repair_design {*}$args
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
+    set held [repair_design_on $open_nets {*}$args]
+    puts "eco: slew repair open to [dict size $open_nets] nets, $held signal nets held"
 }
 if {$eco_slew_scope eq "changed"} {
     set extracted_violator_nets [slew_violator_nets]

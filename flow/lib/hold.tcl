@@ -169,20 +169,8 @@ if {$changes} {
                 dict set open_nets [[sta::sta_to_db_net $net] getName] 1
             }
         }
-        set held {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
-                    || [dict exists $open_nets [$net getName]]} {
-                continue
-            }
-            $net setDoNotTouch 1
-            lappend held $net
-        }
         puts "hold: slew repair with the route margin on [dict size $open_nets] nets"
-        repair_design -slew_margin $route_slew_margin
-        foreach net $held {
-            $net setDoNotTouch 0
-        }
+        repair_design_on $open_nets -slew_margin $route_slew_margin
     }
 
     set split_drivers {}

@@ -59,6 +59,26 @@ proc extract_routed {spef} {
     read_routed_spef $spef
 }
 
+# REPAIR SCOPE
+# A repair_design that may change only some nets runs with every other signal net held as dont_touch. It
+# returns the number of nets held.
+proc repair_design_on {open_nets args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+                || [dict exists $open_nets [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    return [llength $held]
+}
+
 # CONSTRAINTS
 set mode [lindex $sdc_modes 0]
 if {[info exists ::env(FLOW_MODE)]} {

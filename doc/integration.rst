@@ -117,12 +117,13 @@ as follows, and every compared row passes.
 Inside the slices the flat sessions read hold 19.6 ps at SS, 7.9 ps at TT and 0.7 ps at FF, which the
 slice's own sign-off covers. At FF the flat setup of 185.4 ps is on the path from a slice register through
 the slice's scan output to a lockup latch, which the views read at least 28.5 ps better, as the early
-clock-to-output arcs of the fast view make it. Before the comparison was limited to paths outside the slices, the views of release 1.0
-failed this row.
+clock-to-output arcs of the fast view make it. Before the comparison was limited to paths outside the
+slices, the views of release 1.0 failed this row.
 
 With the fast view of R46 in place of the slow one (a folder of links to R47's views of release 1.0), the
-check failed at SS: setup read 22.6 ps with the views against 11.4 ps flat. Hold then read -56.0 ps with the views
-against 17.6 ps flat and passed, since the check fails a view only where it reads better than flat.
+check failed at SS: setup read 22.6 ps with the views against 11.4 ps flat. Hold then read -56.0 ps with
+the views against 17.6 ps flat and passed, since the check fails a view only where it reads better than
+flat.
 
 On the older views of run R15 an abstract without its ``fill_valid`` pin failed three rows: 939 of 940
 netlist pins in the abstract, one pin where abstract and view disagree, and eight connections dropped.

@@ -598,3 +598,15 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - 0 router violations; **SIGNOFF PASS** (29 checks); own checks miss flat setup, flat clock transition (80.3 ps), trunk layers
      - 6,395.7 um2 of the top's cells (sign-off)
      - ``r55_top_clock_trim.rst``
+   * - R59
+     - both
+     - ``make signoff`` from a clean checkout of ``b952127``, on two machines, with its sign-off output; the
+       slice part again on this machine from an empty folder (``make gds-slice views-slice``, 4 threads, 7
+       for routing)
+     - -18.6 at the top (sign-off, ``win3_ready`` to ``u_slice3/win_ready``)
+     - -142.8 at the top, 9 of 14,561 endpoints (sign-off)
+     - not read here
+     - not read here
+     - not read here
+     - not read here
+     - ``r59_clean_make.rst``

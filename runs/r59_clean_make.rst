@@ -31,23 +31,41 @@ The slice part on this machine
 ------------------------------
 
 ``make gds-slice views-slice`` in a clean checkout of ``b952127`` with an empty build folder (4 threads, 7
-for routing), on a machine with 15 cores at 2.0 GHz:
+for routing), on a machine with 15 cores at 2.0 GHz. The first hold pass was stopped by the end of a working
+session and ran again from the ECO stage's database.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - time (s)
+     - result (flow)
    * - kit, synthesis, floorplan
      - 20, 39, 73
+     -
    * - placement, clock tree, global route
      - 493, 191, 645
+     -
    * - detailed route
-     - 7,016 (0 violations)
-   * - ECO
-     - 7,720
-   * - hold, first pass
-     - stopped when its session ended, in the detailed route; run again from the ECO stage's database
+     - 7,016
+     - 0 violations
+   * - ECO, hold first pass, hold second pass
+     - 7,720, 6,231, 7,456
+     - every signal net routed again in each; 0 violations after the second pass; setup -7.5 ps
+   * - flavor swaps, final, GDS
+     - 160, 125, 11
+     - 89 swaps for 14 endpoints; setup +3.0 ps; insertion 245.6 ps at SS (R50 246.0 ps), skew 35.1 ps
+   * - views (functional, shift, fast, typical, slow)
+     - 34, 31, 408, 462, 468
+     - headed "Run R59, commit b952127-modified": when make began, the checkout also held a change to the
+       top's flow files and to the flavor-swap stage, which was taken back before that stage ran
+
+``signoff run signoff/sgw_slice.toml -j 4`` on this slice gives **SIGNOFF PASS** (28 checks; the lock is not
+applicable in that checkout, as in CI): setup +2.8 ps, hold +3.5 ps, 5,831.8 um2 of cells, 52.0 mW, and
+every record figure within its bounds of R50's.
+
+The top was started on these views with ``make final-top`` in the same checkout (the flow of ``b952127``);
+its stages were still running when this record was written.
 
 A trim of the slices' side was tried as a probe only, outside the flow: on a top built with slice views
 taken from the slice's global routes (not a project run, and with window ready slacks near +55 ps), one

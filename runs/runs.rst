@@ -603,10 +603,11 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
      - ``make signoff`` from a clean checkout of ``b952127``, on two machines, with its sign-off output; the
        slice part again on this machine from an empty folder (``make gds-slice views-slice``, 4 threads, 7
        for routing)
-     - -18.6 at the top (sign-off, ``win3_ready`` to ``u_slice3/win_ready``)
-     - -142.8 at the top, 9 of 14,561 endpoints (sign-off)
+     - -18.6 at the top (sign-off, ``win3_ready`` to ``u_slice3/win_ready``); slice +2.8 (sign-off, this
+       machine)
+     - -142.8 at the top, 9 of 14,561 endpoints (sign-off); slice 0
+     - top not read here; slice +3.5 (sign-off, this machine)
      - not read here
-     - not read here
-     - not read here
-     - not read here
+     - top not read here; slice 0 router violations, **SIGNOFF PASS** (28 checks, this machine)
+     - top not read here; slice 5,831.8 um2 of cells (sign-off, this machine)
      - ``r59_clean_make.rst``
